@@ -616,6 +616,17 @@ Resets
 reset by ``core_rst_n`` alone, and a reset never clears a register of the other
 domain asynchronously, with one exception below.
 
+The falling-edge registers at the macro inputs take their reset from a third
+flop of the core reset synchronizer, clocked on the falling edge of core_clk
+and cleared by the synchronizer's output. The reset tree to those registers
+then has a whole period before their recovery check, where from the rising-edge
+synchronizer it had half a period: run 10 missed that recovery check by
+0.86 ns at the slow corner, since the tree spans the die. They leave reset half
+a period later than before, on the falling edge that follows the first rising
+edge out of reset. Until that rising edge the rising-edge registers that feed
+them still hold their reset values, so the macros see the same inputs either
+way. In ``test_mode`` the third flop is bypassed like the other two.
+
 The front-end side has two reset lines. Its own logic (write pointer, read
 pointer synchronizer) is reset by ``fe_rst_n``. The ingress enable, which drives
 ``s_axis_tready``, is reset through a second ``prd_reset_sync`` on fe_clk whose

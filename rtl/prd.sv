@@ -32,12 +32,14 @@ module prd #(
 
   // core reset
   logic rst_n;
+  logic rst_fall_n;
 
-  prd_reset_sync u_core_reset_sync (
+  prd_reset_sync #(.FALL_STAGE(1'b1)) u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_n)
+    .rst_out_n (rst_n),
+    .rst_fall_n(rst_fall_n)
   );
 
   // ingress
@@ -229,6 +231,7 @@ module prd #(
   prd_tone_buffer u_tone_buffer (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .rst_fall_n        (rst_fall_n),
     .scan_en           (scan_en),
     .tone_wr_en        (tone_wr_en),
     .tone_wr_pair      (tone_wr_pair),
@@ -329,6 +332,7 @@ module prd #(
     ) u_lane (
       .clk            (core_clk),
       .rst_n          (rst_n),
+      .rst_fall_n     (rst_fall_n),
       .scan_en        (scan_en),
       .clock_en       (sweep_run),
       .bc_acc         (bc_acc),

@@ -53,11 +53,14 @@ module prd_ingress (
   logic fe_reset_n;
   logic ingress_enable;
 
+  // the falling-edge reset output is unused here
+  /* verilator lint_off PINCONNECTEMPTY */
   prd_reset_sync u_fe_reset_sync (
     .clk       (fe_clk),
     .rst_in_n  (fe_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (fe_reset_n)
+    .rst_out_n (fe_reset_n),
+    .rst_fall_n()
   );
 
   // either reset lowers the ingress enable at once
@@ -65,8 +68,10 @@ module prd_ingress (
     .clk       (fe_clk),
     .rst_in_n  (fe_rst_n & core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (ingress_enable)
+    .rst_out_n (ingress_enable),
+    .rst_fall_n()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // pointers
   logic [3:0] wr_bin;

@@ -5,6 +5,8 @@ module prd_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // reset of the falling-edge registers at the macro inputs
+  input  logic        rst_fall_n,
   input  logic        scan_en,
   input  logic        clock_en,
 
@@ -675,7 +677,7 @@ module prd_lane #(
   // accumulator
   prd_sram_acc u_acc (
     .clk(gclk),
-    .rst_n(rst_n),
+    .rst_n(rst_fall_n),
     .scan_en(scan_en),
     .a_en(read_en),
     .a_addr(read_addr),

@@ -3,6 +3,8 @@
 module prd_tone_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  // reset of the falling-edge registers at the macro inputs
+  input  logic        rst_fall_n,
   input  logic        scan_en,
 
   input  logic        tone_wr_en,
@@ -70,7 +72,7 @@ module prd_tone_buffer (
 
   prd_sram_tone u_bank_0_even (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_fall_n),
     .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
@@ -82,7 +84,7 @@ module prd_tone_buffer (
 
   prd_sram_tone u_bank_0_odd (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_fall_n),
     .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
@@ -94,7 +96,7 @@ module prd_tone_buffer (
 
   prd_sram_tone u_bank_1_even (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_fall_n),
     .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
@@ -106,7 +108,7 @@ module prd_tone_buffer (
 
   prd_sram_tone u_bank_1_odd (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_fall_n),
     .scan_en(scan_en),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
