@@ -35,3 +35,33 @@ reason = "bits 62 to 57 of every report beat are 0 (Patchouli-PRD interface, ent
 what = "unread_input"
 names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
 reason = "bits 63 to 60 of a tone beat are ignored, and configuration beats carry nothing above bit 39 (Patchouli-PRD interface, tone and configuration packets)"
+
+# Clock-domain crossings (Patchouli-PRD specification, clocks and resets)
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through two-flop reset synchronizers: core_rst_n into u_core_reset_sync (core_clk), fe_rst_n into u_fe_reset_sync (fe_clk), and both together into u_enable_reset_sync (fe_clk), which gives the ingress enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.wr_gray", "u_ingress.rd_gray", "u_ingress.rd_bin[3]"]
+reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer into the other clock (rd_bin[3] is rd_gray[3], which synthesis merges); the write pointer also passes four flops against the ingress enable's two"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_enable_reset_sync.stage[1]"]
+reason = "ingress enable (fe_clk reset synchronizer output) into core_clk through the two-flop u_enable_sync; the core side holds the ingress clear until it sees the enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.g_entry[*].word"]
+to = ["u_ingress.beat_data", "u_ingress.beat_last", "u_ingress.beat_user"]
+reason = "FIFO words: written on fe_clk and read on core_clk only once the synchronized write pointer shows them written; a word is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_rst_n", "s_axis_tdata", "s_axis_tlast", "s_axis_tuser", "s_axis_tvalid", "m_axis_tready"]
+modes = ["shift"]
+reason = "shift mode: test_mode bypasses the reset synchronizers so that the tester drives every register's reset from the port, and the tester holds the resets inactive and the stream inputs constant while it shifts and captures; scan data moves only through the chains"
