@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/geometry.tcl flow/outli
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
 	flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_gates.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
-ROUTE_INPUTS = flow/route.mk flow/route_repair.tcl flow/extract.tcl flow/scale_spef.py
+ROUTE_INPUTS = flow/route.mk flow/route_repair.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc
 
 define stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
@@ -44,7 +44,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 .PHONY: FORCE synth floorplan place cts grt route final gds early check-floorplan check-floorplan-selftest ci-flow ci-flow-selftest \
-	place-image final-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 checks check-clock-tree-selftest \
+	place-image final-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
 	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff
 
 synth: $(FLOW_RESULTS)/1_synth.odb runs/synth_cells.rst
@@ -161,7 +161,13 @@ check-hold-buffers: $(FINAL_ODB)
 check-tm2: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FINAL_GDS) prd
 
-checks: check-outline check-clock-tree check-hold-buffers check-tm2
+# every chain of the final netlist shifted with a pattern, failing on a wrong bit
+check-scan-shift: $(FINAL_ODB)
+	@mkdir -p build/scansim $(CHECK_LOGS)
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --work build/scansim/final > $(CHECK_LOGS)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E "^(SCAN SHIFT|FAIL|CHAIN)" $(CHECK_LOGS)/scan_shift.log; exit $$status
+
+checks: check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift
 
 # Each self-test plants faults in a copy held in memory, or in a layout of its
 # own, and passes only when the check fails on every planted fault.
@@ -200,12 +206,14 @@ checks-selftest: check-floorplan-selftest check-clock-tree-selftest check-hold-b
 
 # Everything from a clean build folder to GDS, then sign-off and the own
 # checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) gds
 	@status=0; \
-	signoff run signoff/prd.toml -j 8 || status=1; \
-	$(MAKE) -k check-floorplan checks || status=1; \
+	signoff run signoff/prd.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-floorplan checks fourstate || status=1; \
 	exit $$status
 
 # flow to global placement, held to constraints, macros and supplies

@@ -52,6 +52,13 @@ set core_width [expr { $core_area / $core_height }]
 set core_width [expr { round($core_width / $site_width) * $site_width }]
 set core_height [expr { round($core_height / $row_height) * $row_height }]
 
+# At RTL freeze the outline is fixed: the core keeps the size that the frozen
+# RTL gave, and the utilization below is what the cells give in it.
+if { [info exists ::env(PRD_CORE_WIDTH)] && $::env(PRD_CORE_WIDTH) != "" } {
+  set core_width $::env(PRD_CORE_WIDTH)
+  set core_height $::env(PRD_CORE_HEIGHT)
+}
+
 # the margin holds the supply ring; it is a whole number of Metal2 and Metal1 pitches
 set margin_x [expr { ceil($::env(PRD_DIE_MARGIN) / 0.48) * 0.48 }]
 set margin_y [expr { ceil($::env(PRD_DIE_MARGIN) / 0.42) * 0.42 }]

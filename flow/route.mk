@@ -14,3 +14,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# rounds of repair and routing again, until the extracted view passes
+export PRD_ROUTE_REPAIR_ROUNDS = 3
+# shift-mode constraints, for hold repair across the one tester clock
+export PRD_SDC_SHIFT = $(PRD_ROOT)/constraints/shift.sdc
