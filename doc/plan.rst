@@ -768,6 +768,17 @@ channel and backs face backs. The sizes below are derived by the floorplan
 script from the synthesized area; the runs table records the values of each
 run.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2481581 (the falling-edge reset stage of the
+macro-input registers was its last change). The outline is fixed there: the
+frozen RTL synthesizes to 787,671 um2 of cells (scan flops counted, synthesis
+buffers left out) and 889,210 um2 of macros, which at 53% give a core of
+2,104.8 x 1,504.44 um (aspect 1.399, utilization 52.96%) inside a die of
+2,165.28 x 1,564.92 um. flow/floorplan.mk now sets that core instead of
+deriving it, so later synthesis changes do not move the outline.
+
 The core_clk tree is built from the south pin up a double-width, double-spaced
 trunk in the centre band, then branches west into C1, C2 and the ingress band
 and east into C3, C4 and the selector band, with leaf clusters of at most eight
