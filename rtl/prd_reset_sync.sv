@@ -25,14 +25,21 @@ module prd_reset_sync #(
   end
 
   // Reset of the falling-edge registers: released on the falling edge after
-  // rst_out_n, so that its tree has a whole period to reach them. Those
+  // stage[1], so that its tree has a whole period to reach them. Those
   // registers capture reset values from the rising-edge registers until the
   // rising edge after stage[1], so they see no difference.
+  // The flop is cleared by stage[1] on a net of its own: cleared by rst_out_n
+  // it sat at the end of the core reset tree and had half a period for it.
+  // In test_mode it is never cleared (stage[1] shifts as scan data then), and
+  // rst_fall_n follows the port instead.
   if (FALL_STAGE) begin : g_fall
     logic fall;
+    logic fall_clear_n;
 
-    always_ff @(negedge clk or negedge rst_out_n) begin
-      if (!rst_out_n) begin
+    assign fall_clear_n = stage[1] | test_mode;
+
+    always_ff @(negedge clk or negedge fall_clear_n) begin
+      if (!fall_clear_n) begin
         fall <= 1'b0;
       end else begin
         fall <= 1'b1;
