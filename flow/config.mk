@@ -28,6 +28,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.3 ns above zero after the tree and after global
+# routing: extraction of the routed runs 9 to 11 read the long nets 1.3 to 1.7
+# times the capacitance that the global routes gave, and setup then 1 to 2 ns
+# worse than the flow's estimate.
+export SETUP_SLACK_MARGIN = 0.3
 
 # signals on Metal1 to Metal5; the grid takes TopMetal1 and TopMetal2
 export MIN_ROUTING_LAYER = Metal2
