@@ -771,8 +771,8 @@ run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2481581 (the falling-edge reset stage of the
-macro-input registers was its last change). The outline is fixed there: the
+The RTL is frozen at commit 3ac2ef2 (the falling-edge reset stage of the
+macro-input registers, commits 2481581 and 3ac2ef2, was its last change). The outline is fixed there: the
 frozen RTL synthesizes to 787,671 um2 of cells (scan flops counted, synthesis
 buffers left out) and 889,210 um2 of macros, which at 53% give a core of
 2,104.8 x 1,504.44 um (aspect 1.399, utilization 52.96%) inside a die of
