@@ -618,14 +618,17 @@ domain asynchronously, with one exception below.
 
 The falling-edge registers at the macro inputs take their reset from a third
 flop of the core reset synchronizer, clocked on the falling edge of core_clk
-and cleared by the synchronizer's output. The reset tree to those registers
+and cleared by the synchronizer's second stage on a net of its own (cleared by
+the synchronizer's output, it sat at the end of the core reset tree: run 11,
+runs/final_3.rst). The reset tree to those registers
 then has a whole period before their recovery check, where from the rising-edge
 synchronizer it had half a period: run 10 missed that recovery check by
 0.86 ns at the slow corner, since the tree spans the die. They leave reset half
 a period later than before, on the falling edge that follows the first rising
 edge out of reset. Until that rising edge the rising-edge registers that feed
 them still hold their reset values, so the macros see the same inputs either
-way. In ``test_mode`` the third flop is bypassed like the other two.
+way. In ``test_mode`` the third flop is never cleared and is bypassed like
+the other two.
 
 The front-end side has two reset lines. Its own logic (write pointer, read
 pointer synchronizer) is reset by ``fe_rst_n``. The ingress enable, which drives
@@ -772,12 +775,14 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3ac2ef2 (the falling-edge reset stage of the
-macro-input registers, commits 2481581 and 3ac2ef2, was its last change). The outline is fixed there: the
-frozen RTL synthesizes to 787,671 um2 of cells (scan flops counted, synthesis
-buffers left out) and 889,210 um2 of macros, which at 53% give a core of
-2,104.8 x 1,504.44 um (aspect 1.399, utilization 52.96%) inside a die of
-2,165.28 x 1,564.92 um. flow/floorplan.mk now sets that core instead of
-deriving it, so later synthesis changes do not move the outline.
+macro-input registers, commits 2481581 and 3ac2ef2, was its last change).
+The outline is fixed there: the RTL of commit 2481581 synthesized to 787,671 um2 of cells (scan flops
+counted, synthesis buffers left out) and 889,210 um2 of macros, which at 53%
+gave a core of 2,104.8 x 1,504.44 um (aspect 1.399) inside a die of
+2,165.28 x 1,564.92 um. The frozen RTL synthesizes to 786,956 um2 of cells,
+which gives 52.93% in that core (run 12). flow/floorplan.mk now sets that
+core instead of deriving it, so later synthesis changes do not move the
+outline.
 
 The core_clk tree is built from the south pin up a double-width, double-spaced
 trunk in the centre band, then branches west into C1, C2 and the ingress band

@@ -3,7 +3,8 @@ export PRD_UTILIZATION = 0.53
 export PRD_ASPECT_RATIO = 1.4
 export PRD_DIE_MARGIN = 30
 # outline fixed at RTL freeze: the core that the two lines above gave for the
-# frozen RTL (utilization 0.5296, aspect 1.399)
+# RTL of commit 2481581 (utilization 0.5296, aspect 1.399); the frozen RTL
+# gives 0.5293 in it (doc/plan.rst, RTL freeze)
 export PRD_CORE_WIDTH = 2104.8
 export PRD_CORE_HEIGHT = 1504.44
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

@@ -15,3 +15,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 10,final_2.rst,4_cts,0.026,0.00,-0.387,-0.402,,,59.5,54566,986988,65,523,,2.182,0.439,523,0.87,274
 10,final_2.rst,6_final,-0.616,-4.97,0.221,0.030,0,0,59.7,55429,995893,65,663,,2.057,0.555,663,1.09,4253
 11,final_3.rst,5_2_route (stopped),-2.183,-146.33,0.023,,0,,,,,,,,,,,,
+12,final_4.rst,5_2_route (round 2 view),-0.884,-26.19,0.049,,0,,,,,,,,,,,,
