@@ -20,8 +20,8 @@ prd_report      1         1,681       131     167   23,671
 prd_hop_gen     1         1,406       33      224   21,431    
 prd_sweep_ctrl  1         976         14      276   19,971    
 prd_config      1         441         0       366   18,772    
-prd_reset_sync  1         11          0       3     218       
+prd_reset_sync  1         12          0       3     227       
 prd (top level) 1         1           0       0     7         
 --------------- --------- ----------- ------- ----- ----------
-Total                     44,435      1,088   7,050 701,243   
+Total                     44,436      1,088   7,050 701,253   
 =============== ========= =========== ======= ===== ==========
