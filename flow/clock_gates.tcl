@@ -17,10 +17,11 @@ proc location { iterm } {
 }
 
 # halves along the wider side until each part holds at most the cluster size
+# and spans at most PRD_GATE_CLUSTER_SPAN um on either side. Without the span
+# limit a gate's last cluster could take registers far apart: run 10 had one
+# with a sink 330 um from the other three, whose clock pin then missed the
+# clock slew limit.
 proc bisect { sinks size } {
-  if { [llength $sinks] <= $size } {
-    return [list $sinks]
-  }
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -28,8 +29,13 @@ proc bisect { sinks size } {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [expr { round($::env(PRD_GATE_CLUSTER_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  if { [llength $sinks] <= $size && ($width <= $span && $height <= $span || [llength $sinks] == 1) } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
   set keyed {}
   foreach sink $sinks {
     lappend keyed [list [lindex [location $sink] $axis] $sink]
@@ -38,9 +44,14 @@ proc bisect { sinks size } {
   foreach entry [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $entry 1]
   }
-  # parts of whole clusters, so that no cluster is left half empty
+  # parts of whole clusters, so that no cluster is left half empty; a part
+  # within the size that is too wide is halved
   set clusters [expr { ([llength $sorted] + $size - 1) / $size }]
-  set half [expr { ($clusters / 2) * $size }]
+  if { $clusters > 1 } {
+    set half [expr { ($clusters / 2) * $size }]
+  } else {
+    set half [expr { [llength $sorted] / 2 }]
+  }
   return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $size] \
                  [bisect [lrange $sorted $half end] $size]]
 }

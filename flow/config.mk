@@ -28,10 +28,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export HOLD_SLACK_MARGIN = 0.1
+# layer parasitics fitted to this block's extraction, at sign-off's corners
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Setup is repaired to 0.3 ns above zero after the tree and after global
-# routing: extraction of the routed runs 9 to 11 read the long nets 1.3 to 1.7
+# routing. Extraction of the routed runs 9 to 11 read the long nets 1.3 to 1.7
 # times the capacitance that the global routes gave, and setup then 1 to 2 ns
-# worse than the flow's estimate.
+# worse than the flow's estimate; flow/layer_rc.tcl now fits the layers'
+# capacitance to that extraction, and the margin stays for the detours that
+# detailed routing adds round the macros.
 export SETUP_SLACK_MARGIN = 0.3
 
 # signals on Metal1 to Metal5; the grid takes TopMetal1 and TopMetal2

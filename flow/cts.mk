@@ -4,6 +4,8 @@
 # tree is built.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
+# widest side of a gate's cluster, in um
+export PRD_GATE_CLUSTER_SPAN = 120
 
 # A buffer every 300 um gave the shortest insertion delay that still met
 # setup; 100 um stacked twice the levels on the way up the centre band.

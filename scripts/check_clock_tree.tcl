@@ -28,7 +28,8 @@ if { [info exists ::env(CHECK_CHANGE)] } {
 set ::clock_tree_built 1
 source $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::prd_rc_corner $corner
+source $root/flow/layer_rc.tcl
 if { [info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)] } {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"

@@ -16,7 +16,8 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(REPORT_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::prd_rc_corner $corner
+source [file dirname [file dirname [file normalize [info script]]]]/flow/layer_rc.tcl
 
 # Once the tree is built the port budgets follow it, so the constraints are
 # read from source rather than from the flow's written copy.
