@@ -25,7 +25,7 @@ SYNTH_INPUTS = $(PRD_RTL) flow/config.mk flow/synth.mk flow/unit_cells.tcl scrip
 CONSTRAINT_INPUTS = flow/prd.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
+PLACE_INPUTS = flow/config.mk flow/layer_rc.tcl flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
 	flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_gates.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
 ROUTE_INPUTS = flow/route.mk flow/route_repair.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc
