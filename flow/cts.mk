@@ -5,7 +5,11 @@
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 # widest side of a gate's cluster, in um
-export PRD_GATE_CLUSTER_SPAN = 120
+# At 120 um the 54 gates split into 1,234 leaf copies (744 without a span
+# limit), the tree took 404 buffers instead of 218, and global routing
+# overflowed in the selector band (run 13). At 250 um about 60 of the 744
+# clusters of run 12 are split again.
+export PRD_GATE_CLUSTER_SPAN = 250
 
 # A buffer every 300 um gave the shortest insertion delay that still met
 # setup; 100 um stacked twice the levels on the way up the centre band.
