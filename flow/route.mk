@@ -15,6 +15,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # rounds of repair and routing again, until the extracted view passes
-export PRD_ROUTE_REPAIR_ROUNDS = 3
+# Run 14 read setup -0.487, -0.353 and -0.670 ns on the views of rounds 1 to
+# 3: after the first round the repaired nets' new routes undo about as much
+# as the repair gains, and each round costs 25 minutes.
+export PRD_ROUTE_REPAIR_ROUNDS = 1
 # shift-mode constraints, for hold repair across the one tester clock
 export PRD_SDC_SHIFT = $(PRD_ROOT)/constraints/shift.sdc

@@ -90,17 +90,32 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  # run 14's third round stopped in repair_design (ORD-2018) and took the
+  # whole routed stage with it, so a failed repair only ends the repairs of
+  # this round, and what it changed is legalized and routed as usual
+  set repaired 1
+  foreach command {
+    {repair_design -slew_margin 10 -cap_margin 10}
+    {repair_timing -setup -setup_margin 0.05 -repair_tns 100}
+    {repair_timing -hold -hold_margin 0.05}
+  } {
+    if { [catch { {*}$command } message] } {
+      utl::warn FLW 973 "route repair, round $round: [lindex $command 0] stopped: $message"
+      set repaired 0
+      break
+    }
+  }
   # shift hold last: with it first, repair_design stopped on a net that the
   # hold repair had changed (RSZ-0074, no global route to its new pin). The
   # extracted view read again here no longer fits the nets that the repairs
   # above changed (STA-1651 warnings), so their hold is judged again in the
   # next round.
-  if { [dict get $shift hold] < 0 } {
+  if { $repaired && [dict get $shift hold] < 0 } {
     prd_route_mode shift $view
-    repair_timing -hold -hold_margin 0.05
+    if { [catch { repair_timing -hold -hold_margin 0.05 } message] } {
+      utl::warn FLW 973 "route repair, round $round: shift-mode hold repair stopped: $message"
+      set repaired 0
+    }
     prd_route_mode func $view
   }
   detailed_placement
@@ -137,6 +152,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   foreach {corner spef} $view {
     file delete $spef
+  }
+
+  # checkpoint of the routed database after each round
+  write_db $::env(RESULTS_DIR)/5_2_route_round$round.odb
+  if { !$repaired } {
+    break
   }
 }
 if { $round > $rounds } {
