@@ -791,3 +791,21 @@ sinks. Macro clock pins sit mid-edge in the channels. The targets are insertion
 delay at most 2.7 ns and skew at most 0.6 ns over every sink, macros included,
 at the slow corner. The tone macros' branches must not arrive later than their
 read-data registers.
+
+Parasitics and margins
+----------------------
+
+The flow estimates wires with layer capacitance fitted to this block's own
+extraction (flow/layer_rc.tcl). The kit's platform values put Metal5 at
+0.086 fF/um, half of the 0.175 fF/um that the extraction of a routed run
+gives, and long nets carry about 45% of their length on Metal5, so their
+delay was under-estimated by up to 1.5 ns. Each corner's capacitance is the
+fit scaled as sign-off scales the extraction (1.12 at slow, 0.88 at fast).
+
+Setup is repaired to 0.3 ns above zero after the tree and after global
+routing, since detailed routing still adds detours round the macros that no
+estimate sees. Hold is repaired to 0.1 ns. After detailed routing one round
+of repair runs on the extracted view (setup to 0.05 ns, slew and capacitance
+to 10% under their limits, hold in the func and shift modes), and the
+repaired nets are routed again. Further rounds gained little, because the new
+routes of the repaired nets undo about as much as the repair gains.

@@ -16,3 +16,5 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 10,final_2.rst,6_final,-0.616,-4.97,0.221,0.030,0,0,59.7,55429,995893,65,663,,2.057,0.555,663,1.09,4253
 11,final_3.rst,5_2_route (stopped),-2.183,-146.33,0.023,,0,,,,,,,,,,,,
 12,final_4.rst,5_2_route (round 2 view),-0.884,-26.19,0.049,,0,,,,,,,,,,,,
+13,final_5.rst,4_cts (global route stopped),-0.454,-8.36,0.092,,,,62.0,56706,1073591,55,484,,,,484,0.74,
+14,final_5.rst,6_final,-0.078,-0.14,0.266,0.075,0,0,60.3,56257,1019802,55,828,,2.088,0.528,828,1.33,5577
