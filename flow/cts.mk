@@ -7,8 +7,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 # widest side of a gate's cluster, in um
 # At 120 um the 54 gates split into 1,234 leaf copies (744 without a span
 # limit), the tree took 404 buffers instead of 218, and global routing
-# overflowed in the selector band (run 13). At 250 um about 60 of the 744
-# clusters of run 12 are split again.
+# overflowed in the selector band (run 13). At 250 um there are 821 (run 14),
+# and its clock pins meet the slew limit.
 export PRD_GATE_CLUSTER_SPAN = 250
 
 # A buffer every 300 um gave the shortest insertion delay that still met
