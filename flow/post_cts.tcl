@@ -4,6 +4,9 @@ source $::env(PRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# later clocks where inputs are critical and outputs are not
+source $::env(FLOW_DIR)/useful_skew.tcl
+
 # setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
