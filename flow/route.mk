@@ -7,10 +7,14 @@ export SKIP_REPORT_METRICS = 1
 # layer adjustments stand in flow/fastroute.tcl; antennas are repaired after it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# detailed route and fill
+# detailed route, ECO and fill
 # Plain fill only, since the kit's decap cells break M1.b beside some cells.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# passes of the ECO: a buffer at the driver of each net with a slew or
+# capacitance miss and of each slow driver on a failing path, then routing again
+export PRD_ECO_PASSES = 2
 
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
