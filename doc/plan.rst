@@ -809,3 +809,29 @@ of repair runs on the extracted view (setup to 0.05 ns, slew and capacitance
 to 10% under their limits, hold in the func and shift modes), and the
 repaired nets are routed again. Further rounds gained little, because the new
 routes of the repaired nets undo about as much as the repair gains.
+
+Useful skew
+-----------
+
+The tree builder balances every leaf to one target, so a register whose
+inputs are critical gets its clock as early as a register whose outputs are.
+After the tree, each core_clk register with less than 0.7 ns of setup slack
+at its inputs (placement parasitics, before repair) is given a later clock by
+half the difference between the slack of the paths it launches and the slack
+it captures, by at most 0.5 ns, and never later than the latest register less
+50 ps, so neither insertion delay nor skew grows. Chosen registers of one leaf
+net share a branch of sg13g2_buf_2 buffers (flow/useful_skew.tcl). Hold at
+those registers is left to the repair that follows.
+
+ECO after routing
+-----------------
+
+The routed database goes through an ECO stage ahead of fill
+(flow/eco.tcl). Each pass extracts the layout, puts a buffer at the driver of
+every net with a slew or capacitance miss and of every driver with more than
+0.5 ns of output slew on the worst path to a failing endpoint, repairs hold
+in both modes, and routes the changed nets again. The misses that remain
+after the route repair are small cells and macro outputs driving detours
+round the macros, so a buffer next to the driver takes the long wire off it.
+Resizing cells instead moved neighbours by up to 28 um, and the rerouted
+nets lost more than the sizing gained.

@@ -6,7 +6,9 @@
 # come from small cells driving such detours (run 14: an a221oi_1 at 2.2 ns of
 # slew took 1.8 ns of the worst path). Each of those nets gets a buffer at its
 # driver, so that the driver sees a short wire and one input and the buffer
-# drives the long route. Sizing was tried here as well: on run 14 it moved
+# drives the long route. An input pin with a miss of its own on a net whose
+# driver has none (a macro address pin, whose limit is 0.595 ns) gets a
+# buffer beside it instead. Sizing was tried here as well: on run 14 it moved
 # cells up to 28 um, 321 nets were routed again and setup went from -0.353
 # to -0.449 ns, so cells are not resized. Hold is repaired last in both
 # modes. One pass on run 14 took setup from -0.353 to -0.135 ns, and its new
@@ -19,9 +21,11 @@ set eco_cell sg13g2_buf_4
 set eco_slew [expr { [info exists ::env(PRD_ECO_SLEW)] ? $::env(PRD_ECO_SLEW) : 0.5 }]
 set block [ord::get_db_block]
 
-# nets with a slew or capacitance miss in the loaded mode
-proc prd_eco_electrical { nets_name } {
+# nets with a slew or capacitance miss in the loaded mode, and input pins
+# with a miss of their own (macro inputs have tighter limits)
+proc prd_eco_electrical { nets_name loads_name } {
   upvar $nets_name nets
+  upvar $loads_name loads
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -digits 3 }
   foreach line [split $report "\n"] {
     if { ![string match "*VIOLATED*" $line] } {
@@ -34,7 +38,11 @@ proc prd_eco_electrical { nets_name } {
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       utl::error FLW 976 "ECO: no net on $name"
     }
-    dict set nets [[$iterm getNet] getName] "$name, electrical"
+    if { [$iterm getIoType] == "INPUT" } {
+      dict set loads $name [[$iterm getNet] getName]
+    } else {
+      dict set nets [[$iterm getNet] getName] "$name, electrical"
+    }
   }
 }
 
@@ -70,15 +78,16 @@ set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 for { set pass 1 } { $pass <= $passes } { incr pass } {
   set view [prd_route_view eco_$pass]
   set nets [dict create]
+  set loads [dict create]
   prd_route_mode shift $view
   set shift [prd_route_figures "ECO pass $pass, before, shift"]
-  prd_eco_electrical nets
+  prd_eco_electrical nets loads
   prd_route_mode func $view
   set func [prd_route_figures "ECO pass $pass, before, func"]
-  prd_eco_electrical nets
+  prd_eco_electrical nets loads
   set electrical [dict size $nets]
   prd_eco_slow_drivers nets $eco_slew
-  if { [dict size $nets] == 0 && [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 } {
+  if { [dict size $nets] == 0 && [dict size $loads] == 0 && [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 } {
     utl::info FLW 978 "ECO: the extracted view passes after [expr { $pass - 1 }] passes"
     foreach {corner spef} $view {
       file delete $spef
@@ -109,8 +118,24 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     utl::report "  ECO buffer on $net_name, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName] ($reason)"
     incr count
   }
-  utl::info FLW 974 [format "ECO pass %d: %d buffers, on %d nets with a slew or capacitance miss and %d slow drivers of failing paths" \
-    $pass $count $electrical [expr { [dict size $nets] - $electrical }]]
+
+  # a buffer at each input pin with a miss on a net whose driver has none
+  set at_loads 0
+  dict for {pin_name net_name} $loads {
+    if { [dict exists $nets $net_name] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $eco_cell -load_pins [list [sta::find_pin $pin_name]] \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name prd_eco_${pass}_$count -net_name prd_eco_net_${pass}_$count
+    utl::report "  ECO buffer at $pin_name, on $net_name"
+    incr count
+    incr at_loads
+  }
+  utl::info FLW 974 [format "ECO pass %d: %d buffers, on %d nets with a slew or capacitance miss, %d slow drivers of failing paths and %d input pins" \
+    $pass $count $electrical [expr { [dict size $nets] - $electrical }] $at_loads]
 
   # hold in both modes
   foreach mode {func shift} {
