@@ -101,7 +101,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-# the ECO runs on the routed database as the fill stage's first step
+# fill, whose first step is the ECO stage when flow/route.mk turns it on
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -823,6 +823,12 @@ it captures, by at most 0.5 ns, and never later than the latest register less
 net share a branch of sg13g2_buf_2 buffers (flow/useful_skew.tcl). Hold at
 those registers is left to the repair that follows.
 
+In run 16 the delayed branches came out later after routing than the
+placement estimate gave, and a delayed tone read register became the latest
+sink: skew at slow reached 0.703 ns against the 0.6 ns target. The bound
+must therefore be taken from the skew target, with a margin for that shift,
+rather than from the latest register.
+
 ECO after routing
 -----------------
 
@@ -835,3 +841,10 @@ after the route repair are small cells and macro outputs driving detours
 round the macros, so a buffer next to the driver takes the long wire off it.
 Resizing cells instead moved neighbours by up to 28 um, and the rerouted
 nets lost more than the sizing gained.
+
+The stage is off. Run in the fill stage's session on run 16's routed
+database (run 17), two passes took setup from -0.713 to +0.048 ns and the
+slew and capacitance misses from 36 and 16 pins to none on the extracted
+view, but 25 of the 48 clock trunk nets came out open. The route repair,
+which reroutes the same way inside the detailed routing session, has opened
+no net, so the stage is to run there next.

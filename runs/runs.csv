@@ -18,3 +18,6 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 12,final_4.rst,5_2_route (round 2 view),-0.884,-26.19,0.049,,0,,,,,,,,,,,,
 13,final_5.rst,4_cts (global route stopped),-0.454,-8.36,0.092,,,,62.0,56706,1073591,55,484,,,,484,0.74,
 14,final_5.rst,6_final,-0.078,-0.14,0.266,0.075,0,0,60.3,56257,1019802,55,828,,2.088,0.528,828,1.33,5577
+15,final_6.rst,5_1_grt (stopped in detailed routing),-0.069,,,,0,,,,,,,,,,,,
+16,final_6.rst,6_final,-0.243,-0.24,0.239,0.057,0,0,60.3,56420,1020406,55,886,,2.261,0.703,886,1.42,6779
+17,final_6.rst,6_final (ECO; 25 open clock trunk nets),0.179,0.00,0.260,0.055,0,,60.3,56510,1021473,55,894,,2.054,0.723,894,1.43,4066
