@@ -170,11 +170,13 @@ Run 17's sign-off run was stopped after these groups::
 Every open net is a clock trunk net with the double-width rule (25 of 48),
 and the Min_Area misses are on such nets too. The ECO did not move their
 buffers (nine of them compared with run 16), so their wires were not
-destroyed by the stage's own rerouting list. The cause was not found in
-this run. What differs from the route repair, which reroutes the same way
-and has opened no net in runs 10 to 16, is the session: the ECO loads the
-routed database in the fill stage, while the route repair runs in the
-detailed routing session that routed it. The slack
+destroyed by the stage's own rerouting list. A session that loaded run 16's
+routed database and ran only ``global_route -start_incremental``,
+``global_route -end_incremental`` and ``detailed_route``, with no change to
+the design, left the same 25 nets partially extracted (open), so the cause
+is rerouting in a fresh session, not the ECO's edits. The route repair
+reroutes the same way inside the detailed routing session that routed the
+design and has opened no net in runs 10 to 16. The slack
 and clock items above are read with the trunk nets' parasitics missing, so
 they stand only as the ECO's effect on the data paths. The ECO stage is off
 (flow/route.mk) until it runs in the detailed routing session.
