@@ -832,8 +832,8 @@ rather than from the latest register.
 ECO after routing
 -----------------
 
-The routed database goes through an ECO stage ahead of fill
-(flow/eco.tcl). Each pass extracts the layout, puts a buffer at the driver of
+An ECO stage (flow/eco.tcl) works on the routed database ahead of fill.
+Each pass extracts the layout, puts a buffer at the driver of
 every net with a slew or capacitance miss and of every driver with more than
 0.5 ns of output slew on the worst path to a failing endpoint, repairs hold
 in both modes, and routes the changed nets again. The misses that remain
