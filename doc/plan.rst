@@ -845,8 +845,8 @@ nets lost more than the sizing gained.
 The stage is off. Run in the fill stage's session on run 16's routed
 database (run 17), two passes took setup from -0.713 to +0.048 ns and the
 slew and capacitance misses from 36 and 16 pins to none on the extracted
-view, but 25 of the 48 clock trunk nets came out open. Incremental global
-and detailed routing in a fresh session on the same database opens the same
-nets with no change at all, while the route repair, which reroutes the same
+view, but 25 of the 48 clock trunk nets came out open. Detailed routing in
+a fresh session on the same database opens the same nets with no change at
+all, while the route repair, which reroutes the same
 way inside the detailed routing session, has opened no net. The stage is to
 run there next.

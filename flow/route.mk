@@ -15,8 +15,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # database in the fill stage's session: it met setup and every slew limit on
 # the extracted view, but 25 of the 48 clock trunk nets (double width and
 # spacing) came out open after its rerouting, though it had not moved their
-# buffers. Incremental global and detailed routing in a fresh session on run
-# 16's database, with no change at all, opened the same nets. The route repair
+# buffers. detailed_route alone in a fresh session on run 16's database,
+# with no change at all, opened the same nets. The route repair
 # reroutes in the detailed routing session and has opened no net in runs 10
 # to 16, so the ECO is to move there.
 # export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl

@@ -173,8 +173,10 @@ buffers (nine of them compared with run 16), so their wires were not
 destroyed by the stage's own rerouting list. A session that loaded run 16's
 routed database and ran only ``global_route -start_incremental``,
 ``global_route -end_incremental`` and ``detailed_route``, with no change to
-the design, left the same 25 nets partially extracted (open), so the cause
-is rerouting in a fresh session, not the ECO's edits. The route repair
+the design, left the same 25 nets partially extracted (open), and so did
+``detailed_route`` alone in such a session (it began with 2,526 violations
+on the untouched layout). The cause is the detailed router in a fresh
+session on this database, not the ECO's edits. The route repair
 reroutes the same way inside the detailed routing session that routed the
 design and has opened no net in runs 10 to 16. The slack
 and clock items above are read with the trunk nets' parasitics missing, so
