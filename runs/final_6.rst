@@ -175,8 +175,11 @@ routed database and ran only ``global_route -start_incremental``,
 ``global_route -end_incremental`` and ``detailed_route``, with no change to
 the design, left the same 25 nets partially extracted (open), and so did
 ``detailed_route`` alone in such a session (it began with 2,526 violations
-on the untouched layout). The cause is the detailed router in a fresh
-session on this database, not the ECO's edits. The route repair
+on the untouched layout). With the non-default rules taken off every net
+first (1,676 clock nets carry one, the tree builder's own included), that
+session began with 42 violations and still left 12 trunk drivers partially
+extracted. The cause is the detailed router in a fresh session on the wide
+trunk wires of this database, not the ECO's edits. The route repair
 reroutes the same way inside the detailed routing session that routed the
 design and has opened no net in runs 10 to 16. The slack
 and clock items above are read with the trunk nets' parasitics missing, so
