@@ -62,3 +62,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2688000
+
+[[goal]]
+figure = "die_area_um2"
+max = 3388500
