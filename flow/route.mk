@@ -11,17 +11,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Plain fill only, since the kit's decap cells break M1.b beside some cells.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# The ECO stage (flow/eco.tcl) is off. Run 17 ran it on run 16's routed
-# database in the fill stage's session: it met setup and every slew limit on
-# the extracted view, but 25 of the 48 clock trunk nets (double width and
-# spacing) came out open after its rerouting, though it had not moved their
-# buffers. detailed_route alone in a fresh session on run 16's database,
-# with no change at all, opened the same nets. The route repair
-# reroutes in the detailed routing session and has opened no net in runs 10
-# to 16, so the ECO is to move there.
-# export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-# passes of the ECO: a buffer at the driver of each net with a slew or
-# capacitance miss and of each slow driver on a failing path, then routing again
+# passes of the ECO stage (flow/eco.tcl), which follows the route repair in
+# the detailed routing session: a buffer at the driver of each net with a slew
+# or capacitance miss and of each slow driver on a failing path, then routing
+# again. It ran once in a session of its own (run 17), where detailed routing
+# reads the trunk's double-width wires back at the default width and left
+# trunk nets open.
 export PRD_ECO_PASSES = 2
 
 # repair on extracted parasitics, then detailed routing again

@@ -72,11 +72,17 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     break
   }
 }
-if { $round > $rounds } {
-  # figures of the last routing, for the log
+if { $round > $rounds && $::env(PRD_ECO_PASSES) == 0 } {
+  # figures of the last routing, for the log (the ECO's first view gives them
+  # otherwise)
   set view [prd_route_view final]
   prd_route_mode shift $view
   prd_route_figures "route repair, after $rounds rounds, shift"
   prd_route_mode func $view
   prd_route_figures "route repair, after $rounds rounds, func"
+}
+
+# last few paths by buffers, in this session (flow/eco.tcl)
+if { $::env(PRD_ECO_PASSES) > 0 } {
+  source $::env(FLOW_DIR)/eco.tcl
 }

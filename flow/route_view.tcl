@@ -1,8 +1,14 @@
 # extracted views and rerouting, for the route repair and the ECO
 
-if { ![info exists ::all_args] } {
-  # sourced outside the flow's detailed routing step (an ECO session)
-  set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+# In a session of its own, detailed routing reads every existing wire back at
+# the layer's default width, the wires of nets with a non-default rule
+# included, and reroutes round them: on run 16's database 25 of the 48
+# double-width trunk nets came out open. Their wires are removed and routed
+# again from their guides there (run 16's database: no open net, no
+# violation, 13 minutes).
+set ::prd_route_fresh [expr { ![info exists ::all_args] }]
+if { $::prd_route_fresh } {
+  set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 }
 
 # extraction in a session of its own, with capacitance scaled to the sign-off
@@ -78,6 +84,13 @@ proc ::prd_route_again { before label } {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if { $::prd_route_fresh } {
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getNonDefaultRule] != "NULL" } {
         dict set touched [$net getName] $net
       }
     }
