@@ -28,8 +28,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/geometry.tcl flow/outli
 PLACE_INPUTS = flow/config.mk flow/layer_rc.tcl flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
 	flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_gates.tcl flow/useful_skew.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
-ROUTE_INPUTS = flow/route.mk flow/route_view.tcl flow/route_repair.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc
-ECO_INPUTS = flow/route.mk flow/eco.tcl flow/route_view.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc
+ROUTE_INPUTS = flow/route.mk flow/route_view.tcl flow/route_repair.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc
 
 define stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
@@ -43,7 +42,6 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call stamp,eco,$(ECO_INPUTS)))
 
 .PHONY: FORCE synth floorplan place cts grt route final gds early check-floorplan check-floorplan-selftest ci-flow ci-flow-selftest \
 	place-image final-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
@@ -101,8 +99,8 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-# fill, whose first step is the ECO stage when flow/route.mk turns it on
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+# fill
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, extraction and netlist
@@ -274,3 +272,4 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 	done
 
 include ci.mk
+include eco/kit.mk

@@ -36,7 +36,7 @@ fourstate-selftest:
 	  || { echo "no failure for the planted outputs"; exit 1; }
 	@echo "fourstate failed the bad top on both planted outputs"
 
-ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest
+ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest
 
 # the flow to global placement with its checks, then the early sign-off check
 # of the placed database in both modes and the floorplan check
