@@ -37,6 +37,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # capacitance to that extraction, and the margin stays for the detours that
 # detailed routing adds round the macros.
 export SETUP_SLACK_MARGIN = 0.3
+# Drivers are sized for the routes that detailed routing will give: repair
+# keeps slew and capacitance 20% under their limits and buffers with drive 2
+# or more. With sg13g2_buf_1, 4,935 of the fanout buffers after placement
+# were drive 1, and after routing such chains drove up to 197 fF at 1.2 ns of
+# slew on the worst paths (run 16).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export DONT_USE_CELLS = sg13g2_buf_1
 
 # signals on Metal1 to Metal5; the grid takes TopMetal1 and TopMetal2
 export MIN_ROUTING_LAYER = Metal2

@@ -133,6 +133,18 @@ foreach name {Metal2 Metal3 Metal4 Metal5} {
   lappend widths $name [expr { 2 * [$layer getWidth] / $microns }]
   lappend spacings $name [expr { 2 * [$layer getSpacing] / $microns }]
 }
+# The tree builder's own rules (CTS_NDR_*, double spacing) come off every
+# other clock net: global routing stopped on one of them (GRT-0183, heap
+# underflow in maze routing after antenna repair), and every net with a rule
+# has to be routed afresh in a detailed routing session of its own.
+set stripped 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+utl::info FLW 958 "$stripped clock nets taken off the tree builder's non-default rules"
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
