@@ -759,6 +759,16 @@ by the arithmetic above, so the lane count is the only free size.
 grid within a window. The testbench measures 2,366,862 cycles from the last
 accepted beat of a window to its last report beat.
 
+The planned size of about 32,000 cells therefore does not hold. At three lanes
+the frozen RTL synthesizes to 44,436 logic cells (Patchouli-PRD runs,
+synthesized cells by unit), 27,141 of them in the lanes, whose three 12 x 14
+multipliers and two squarers each are fixed by the arithmetic. The placed
+block of run 16 holds 56,420 instances, the difference being scan, tree,
+repair and hold buffers and tie cells. The function is neither padded nor
+cut to meet the estimate, and the specification's limit of 64,000 cells
+holds. The block also has seven macros (four tone, three accumulator)
+rather than the eight that four lanes would give.
+
 Floorplan and clocking
 ======================
 
@@ -804,49 +814,76 @@ fit scaled as sign-off scales the extraction (1.12 at slow, 0.88 at fast).
 
 Setup is repaired to 0.3 ns above zero after the tree and after global
 routing, since detailed routing still adds detours round the macros that no
-estimate sees. Hold is repaired to 0.1 ns. After detailed routing one round
-of repair runs on the extracted view (setup to 0.05 ns, slew and capacitance
-to 10% under their limits, hold in the func and shift modes), and the
-repaired nets are routed again. Further rounds gained little, because the new
-routes of the repaired nets undo about as much as the repair gains.
+estimate sees. Hold is repaired to 0.1 ns. Every repair before routing keeps
+slew and capacitance 20% under their limits and buffers with sg13g2_buf_2 or
+larger, because the long nets are only known once they are routed: in run 16
+4,935 of the fanout buffers placed before the tree were sg13g2_buf_1, and
+chains of them drove up to 197 fF at 1.2 ns of slew on the worst paths after
+routing. After detailed routing one round of repair runs on the extracted
+view (setup to 0.05 ns, slew and capacitance to 10% under their limits, hold
+in the func and shift modes), and the repaired nets are routed again.
+Further rounds gained little, because the new routes of the repaired nets
+undo about as much as the repair gains. The ECO stage below then takes the
+last paths.
 
-Useful skew
------------
+Clock tree
+----------
 
-The tree builder balances every leaf to one target, so a register whose
-inputs are critical gets its clock as early as a register whose outputs are.
-After the tree, each core_clk register with less than 0.7 ns of setup slack
-at its inputs (placement parasitics, before repair) is given a later clock by
-half the difference between the slack of the paths it launches and the slack
-it captures, by at most 0.5 ns, and never later than the latest register less
-50 ps, so neither insertion delay nor skew grows. Chosen registers of one leaf
-net share a branch of sg13g2_buf_2 buffers (flow/useful_skew.tcl). Hold at
-those registers is left to the repair that follows.
+The tree builder's own non-default rules (double spacing on most clock nets)
+are taken off after the tree is built, and only the trunk keeps a rule of
+double width and double spacing (the nets that carry the clock to at least a
+sixteenth of its leaf drivers, about 50). With the builder's rules global
+routing stopped once in maze routing on a gated branch (GRT-0183), and every
+net with a rule has to be routed afresh when the routed database is opened
+in a session of its own (see Rerouting below).
 
-In run 16 the delayed branches came out later after routing than the
-placement estimate gave, and a delayed tone read register became the latest
-sink: skew at slow reached 0.703 ns against the 0.6 ns target. The bound
-must therefore be taken from the skew target, with a margin for that shift,
-rather than from the latest register.
+Skew balancing and useful skew
+------------------------------
+
+The tree builder balances every leaf to one target, but it left a few leaves
+well ahead of the rest: on placement parasitics at the slow corner run 21's
+registers ran from 1.84 to 2.47 ns with 98% of them between 1.96 and 2.35
+ns. After the tree every core_clk register that is more than 0.45 ns ahead
+of the latest register gets a later branch of sg13g2_buf_2 buffers on its
+leaf net, up to that floor (flow/useful_skew.tcl), which leaves 0.15 ns of
+the 0.6 ns target for the changes that routing brings.
+
+Then each core_clk register with less than 0.7 ns of setup slack at its
+inputs (placement parasitics, before repair) is given a later clock by half
+the difference between the slack of the paths it launches and the slack it
+captures, by at most 0.5 ns. No register is moved later than the floor plus
+0.4 ns, nor later than the latest register less 50 ps. In run 16,
+whose bound was only the latest register, the delayed branches came out up
+to 0.15 ns later after routing than the placement estimate, and skew at slow
+reached 0.703 ns. Hold at the moved registers is left to the repair that
+follows.
 
 ECO after routing
 -----------------
 
-An ECO stage (flow/eco.tcl) works on the routed database ahead of fill.
-Each pass extracts the layout, puts a buffer at the driver of
-every net with a slew or capacitance miss and of every driver with more than
-0.5 ns of output slew on the worst path to a failing endpoint, repairs hold
-in both modes, and routes the changed nets again. The misses that remain
-after the route repair are small cells and macro outputs driving detours
-round the macros, so a buffer next to the driver takes the long wire off it.
-Resizing cells instead moved neighbours by up to 28 um, and the rerouted
-nets lost more than the sizing gained.
+An ECO stage (flow/eco.tcl) follows the route repair in the detailed
+routing session. Each pass extracts the layout, puts a buffer at the driver
+of every net with a slew or capacitance miss and of every driver with more
+than 0.5 ns of output slew on the worst path to a failing endpoint, repairs
+hold in both modes, and routes the changed nets again. The misses that
+remain after the route repair are small cells and macro outputs driving
+detours round the macros, so a buffer next to the driver takes the long wire
+off it. Resizing cells instead moved neighbours by up to 28 um, and the
+rerouted nets lost more than the sizing gained. Run in a session of its own
+on run 16's routed database (run 17), two passes took setup from -0.713 to
++0.048 ns and the slew and capacitance misses from 36 and 16 pins to none on
+the extracted view, but 25 of the 48 trunk nets came out open.
 
-The stage is off. Run in the fill stage's session on run 16's routed
-database (run 17), two passes took setup from -0.713 to +0.048 ns and the
-slew and capacitance misses from 36 and 16 pins to none on the extracted
-view, but 25 of the 48 clock trunk nets came out open. Detailed routing in
-a fresh session on the same database opens the same nets with no change at
-all, while the route repair, which reroutes the same
-way inside the detailed routing session, has opened no net. The stage is to
-run there next.
+Rerouting
+---------
+
+Detailed routing in a session of its own reads every existing wire from the
+database at the default width of its layer, the wires of nets with a
+non-default rule included, and then reroutes round them. On run 16's routed
+database it began with 2,526 violations on an unchanged layout, and left 25
+trunk nets open. Within the detailed routing session the router keeps its
+own copy of the wires, which is why the route repair never opened a net.
+Where the routed database is opened in a session of its own (the kit-update
+ECO), the wires of every net with a rule are removed and routed again from
+their guides. On run 16's database this left no open net and no violation,
+in 13 minutes at eight threads.
