@@ -44,7 +44,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 .PHONY: FORCE synth floorplan place cts grt route final gds early check-floorplan check-floorplan-selftest ci-flow ci-flow-selftest \
-	place-image final-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
+	place-image final-image lane-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
 	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff
 
 synth: $(FLOW_RESULTS)/1_synth.odb runs/synth_cells.rst
@@ -262,6 +262,11 @@ final-image: $(FINAL_ODB)
 	klayout -zz -r scripts/layout_image.py -rd layout=$(FLOW_RESULTS)/6_final.def -rd out=runs/final.png \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
 	  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef)"
+
+# placed block with each unit in its own colour
+lane-image: $(FLOW_RESULTS)/3_place.odb
+	PICTURE_ODB=$< PICTURE_DUMP=$(FLOW_REPORTS)/3_place_cells.txt $(OPENROAD) -no_init -exit scripts/lane_picture.tcl
+	$(PYTHON) scripts/lane_picture.py $(FLOW_REPORTS)/3_place_cells.txt runs/lanes.png
 
 # timing and cell figures of the placed block, one corner a session
 place-report: $(FLOW_RESULTS)/3_place.odb

@@ -21,3 +21,8 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 15,final_6.rst,5_1_grt (stopped in detailed routing),-0.069,,,,0,,,,,,,,,,,,
 16,final_6.rst,6_final,-0.243,-0.24,0.239,0.057,0,0,60.3,56420,1020406,55,886,,2.261,0.703,886,1.42,6779
 17,final_6.rst,6_final (ECO; 25 open clock trunk nets),0.179,0.00,0.260,0.055,0,,60.3,56510,1021473,55,894,,2.054,0.723,894,1.43,4066
+18,grt_1.rst,5_1_grt (4 threads),0.327,0.00,-0.053,,0,,60.2,56060,1016387,55,674,,2.362,0.547,674,1.08,
+19,grt_1.rst,5_1_grt (4 threads),0.352,0.00,-0.068,,0,,60.1,55979,1014638,55,664,,2.424,0.581,664,1.07,
+20,grt_1.rst,3_1_place_gp_skip_io (stopped: GPL-0305 with lane fences),,,,,,,,,,,,,,,,,
+21,grt_1.rst,5_1_grt (4 threads),0.308,0.00,0.019,,0,,60.7,56137,1032259,55,680,,2.467,0.623,680,1.08,
+22,grt_1.rst,5_1_grt (4 threads),0.384,0.00,-0.005,,0,,60.7,56183,1031987,55,714,,2.449,0.579,714,1.13,

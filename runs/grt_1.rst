@@ -1,0 +1,138 @@
+Runs 18 to 22: causes of run 16's misses, judged at global route
+================================================================
+
+Run 16 missed setup at slow by 0.713 ns after routing, with 36 slew and 16
+capacitance pins over their limits, and its clock tree read 0.703 ns of skew
+at slow against the 0.6 ns target. Runs 18 to 22 each tried one cause and
+were stopped at global route. Runs 18 to 20 started from run 16's placement
+or floorplan, runs 21 and 22 from synthesis. All ran at four threads beside
+other work, so their figures repeat at four threads only. Timing is the slow
+corner on global-route parasitics (scripts/stage_report.tcl), and insertion
+delay and skew are scripts/check_clock_tree.tcl's on placement parasitics.
+Run 16 read on the same basis gives +0.398 ns of setup and 0.567 ns of skew
+at this stage.
+
+Where the lanes lie
+-------------------
+
+runs/lanes_16.png (``make lane-image`` on run 16's placement) draws each
+unit in its own colour. Lanes 0 (red) and 2 (blue) lie beside their
+accumulator macros. Lane 1 (green) does not: its read-word registers
+(s6_word) sit at its macro's pins on the south edge, but the placer pulled
+its squarers and score stages (s7, s8) north across the macro towards the
+selector (orange). The worst path of run 16 (s6_word to s7_i_high) runs
+round the macro.
+
+Run 18: useful skew bounded by the skew target
+----------------------------------------------
+
+Useful skew may no longer move a register later than the earliest sink plus
+0.4 ns. It chose 147 registers on 59 leaf nets (run 16: 174 on 71) and
+global route read +0.327 ns, skew 0.547 ns.
+
+Run 19: leaf clusters bounded to 100 um
+---------------------------------------
+
+CTS_CLUSTER_DIAMETER = 100 on top of run 18, against the clock-pin slew of
+run 16's one far sink. Insertion grew to 2.424 ns and skew to 0.581 ns, so
+the bound was dropped.
+
+Run 20: lane fences
+-------------------
+
+Each lane's accumulator half (s6 to the score) was put in an exclusive
+region in the channel that its macro's pins face, lanes 0 and 1 in C3 (51%
+full) and lane 2 in C4 (44%), for global placement only. The placer stopped
+in its first placement::
+
+    [INFO GPL-0017] Fixed instances area:       1069392.845 um^2
+    [INFO GPL-0019] Utilization:                   -17.357 %
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+It counts the fixed area of the whole core into each region, so with macros
+every region reads a negative utilization. Fences were dropped; the lanes
+are left to the placer.
+
+Run 21: drivers sized for routed loads
+--------------------------------------
+
+Repair before routing keeps slew and capacitance 20% under their limits
+(CAP_MARGIN, SLEW_MARGIN) and sg13g2_buf_1 is not used (DONT_USE_CELLS),
+from synthesis on. The first attempt stopped in global routing::
+
+    [ERROR GRT-0183] Net clknet_0_u_report.fetch_clk_split5: heap underflow during 3D maze routing.
+
+on a clock net that carried one of the tree builder's double-spacing rules.
+With those rules taken off every clock net but the trunk's (1,622 nets; 49
+trunk nets keep double width and spacing) it routed. Drive-1 buffers fell
+from 5,401 to 5 and drive-2 rose from 278 to 5,581; cell area grew by 1.6%.
+Setup read +0.308 ns, but skew 0.623 ns: the new tree ran from 1.84 to
+2.47 ns with 98% of the registers between 1.96 and 2.35 ns, so a few early
+leaves set it.
+
+Run 22: skew balancing
+----------------------
+
+Every register earlier than the latest less 0.5 ns got a later branch before
+useful skew (9 registers, 3 leaf nets). Skew fell to 0.579 ns and setup rose
+to +0.384 ns. Leaves 20 to 80 ps short of the floor were left alone, so the
+committed flow balances to the latest less 0.45 ns and moves any register
+short of it by 20 ps or more.
+
+.. list-table:: At global route, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Insertion
+     - Skew
+     - Cells
+     - Cell area
+     - Delay gates
+   * - 16
+     - +0.398 ns
+     - -0.068 ns
+     - 2.382 ns
+     - 0.567 ns
+     - 56,128
+     - 1,016,382 um2
+     - 703
+   * - 18
+     - +0.327 ns
+     - -0.053 ns
+     - 2.362 ns
+     - 0.547 ns
+     - 56,060
+     - 1,016,387 um2
+     - 674
+   * - 19
+     - +0.352 ns
+     - -0.068 ns
+     - 2.424 ns
+     - 0.581 ns
+     - 55,979
+     - 1,014,638 um2
+     - 664
+   * - 21
+     - +0.308 ns
+     - +0.019 ns
+     - 2.467 ns
+     - 0.623 ns
+     - 56,137
+     - 1,032,259 um2
+     - 680
+   * - 22
+     - +0.384 ns
+     - -0.005 ns
+     - 2.449 ns
+     - 0.579 ns
+     - 56,183
+     - 1,031,987 um2
+     - 714
+
+Setup at global route does not separate these runs: the loads that the
+sizing change aims at appear only after detailed routing. Global routing had
+no overflow in any run. The hold figures are the slow corner's, before the
+fast corner's repair is judged.
