@@ -717,7 +717,18 @@ Full scan in eight chains with sg13g2_sdfrbp_1. Chains 0 to 6 hold core_clk
 flops in placement order, and chain 7 holds the fe_clk flops, so no chain
 crosses a domain and no lock-up latch is needed. Falling-edge flops come before
 rising-edge flops in their chains. No chain ends on a synchronizer's first
-stage. The scan ports stand in the RTL with ``scan_out`` tied low and are
+stage.
+
+Chains are stitched after global placement, before the clock tree exists, so
+most scan links join flops on different leaf nets. Where the capturing leaf
+comes later than the launching one the link needs hold cells: in run 16 all
+566 scan links with hold cells crossed leaf nets (the capture clock later by
+54 ps at the median, fast corner), and no link within one leaf net had one.
+Once the tree is built, each chain is therefore stitched again leaf by leaf
+(flow/scan_reorder.tcl). It starts at its latest leaf and goes on to the
+nearest leaf that is not more than 10 ps later, or to the nearest leaf when
+none is left, keeping each flop in its chain and edge class and each chain's
+last flop. The scan ports stand in the RTL with ``scan_out`` tied low and are
 rewired by the flow's scan stage.
 
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In
@@ -846,17 +857,18 @@ registers ran from 1.84 to 2.47 ns with 98% of them between 1.96 and 2.35
 ns. After the tree every core_clk register that is more than 0.45 ns ahead
 of the latest register gets a later branch of sg13g2_buf_2 buffers on its
 leaf net, up to that floor (flow/useful_skew.tcl), which leaves 0.15 ns of
-the 0.6 ns target for the changes that routing brings.
+the 0.6 ns target for the changes that routing brings. Falling-edge
+registers count from the falling edge.
 
 Then each core_clk register with less than 0.7 ns of setup slack at its
 inputs (placement parasitics, before repair) is given a later clock by half
 the difference between the slack of the paths it launches and the slack it
-captures, by at most 0.5 ns. No register is moved later than the floor plus
-0.4 ns, nor later than the latest register less 50 ps. In run 16,
-whose bound was only the latest register, the delayed branches came out up
-to 0.15 ns later after routing than the placement estimate, and skew at slow
-reached 0.703 ns. Hold at the moved registers is left to the repair that
-follows.
+captures, by at most 0.5 ns. No register is moved later than the latest
+register less 0.15 ns, because repair and legalization move the branch
+buffers afterwards: in run 23, with 50 ps, the branches came out up to
+0.13 ns later than built and set the skew (run 16, without balancing or
+this bound, reached 0.703 ns of skew at slow after routing). Hold at the
+moved registers is left to the repair that follows.
 
 ECO after routing
 -----------------

@@ -4,8 +4,11 @@ source $::env(PRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# later clocks where inputs are critical and outputs are not
+# early leaves balanced, then later clocks where inputs are critical
 source $::env(FLOW_DIR)/useful_skew.tcl
+
+# scan chains leaf by leaf, ahead of hold repair
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # setup and hold at both corners, then legalize
 repair_timing_helper

@@ -6,8 +6,7 @@
 # drives the chosen registers' clock pins alone, and further buffers follow it
 # until their arrival reaches its target. Chosen registers of one leaf net
 # share one branch, delayed by the smallest amount any of them needs. Hold is
-# left to the repair that follows. Registers on an inverted clock, clock gates
-# and macros are never moved.
+# left to the repair that follows. Clock gates and macros are never moved.
 #
 # Balancing comes first. The tree builder left a few leaves well ahead of the
 # rest (run 21's tree: registers from 1.84 to 2.47 ns at the slow corner
@@ -21,17 +20,19 @@
 # PRD_SKEW_SLACK may come later by half the difference between the slack of
 # the paths that it launches and that of the paths that it captures, at most
 # PRD_SKEW_MAX, and never later than the floor plus PRD_SKEW_WINDOW, nor the
-# latest register less a guard. In run 16 the delayed branches came out up to
-# 0.15 ns later after routing than at placement, so the window stays that far
-# inside the 0.6 ns target.
+# latest register less 0.15 ns. Repair and legalization move the branch
+# buffers, and the branches came out up to 0.13 ns later than built (run 23).
+#
+# Balancing counts registers behind an inverted leaf from the falling edge;
+# useful skew leaves them alone.
 
 set skew_balance [expr { [info exists ::env(PRD_SKEW_BALANCE)] ? $::env(PRD_SKEW_BALANCE) : 0.45 }]
 set skew_slack [expr { [info exists ::env(PRD_SKEW_SLACK)] ? $::env(PRD_SKEW_SLACK) : 0.7 }]
 set skew_max [expr { [info exists ::env(PRD_SKEW_MAX)] ? $::env(PRD_SKEW_MAX) : 0.5 }]
-set skew_window [expr { [info exists ::env(PRD_SKEW_WINDOW)] ? $::env(PRD_SKEW_WINDOW) : 0.4 }]
+set skew_window [expr { [info exists ::env(PRD_SKEW_WINDOW)] ? $::env(PRD_SKEW_WINDOW) : 0.3 }]
 # smallest delay worth a buffer, and the guard below the latest register
 set ::skew_step 0.08
-set skew_guard 0.05
+set skew_guard 0.15
 set ::skew_cell sg13g2_buf_2
 set ::skew_levels 5
 set ::skew_count 0
@@ -67,10 +68,12 @@ proc prd_skew_driver { net } {
   return NULL
 }
 
-# registers of core_clk: {inst net arrival}, flip-flop masters whose clock pin
-# is not inverted
-proc prd_skew_registers { } {
+# registers of core_clk: {inst net insertion arrival}, flip-flop masters. The
+# insertion delay of a register behind an inverted leaf counts from the
+# falling edge, and such registers are only taken when inverted is set.
+proc prd_skew_registers { inverted } {
   set registers {}
+  set half [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
       continue
@@ -80,7 +83,19 @@ proc prd_skew_registers { } {
       continue
     }
     set driver [prd_skew_driver $net]
-    if { $driver == "NULL" || [regexp {^sg13g2_inv_} [[$driver getMaster] getName]] } {
+    if { $driver == "NULL" } {
+      continue
+    }
+    # an inverter above the leaf, through the balancing buffers
+    set source $driver
+    while { [regexp {^prd_skew_} [$source getName]] } {
+      set source [prd_skew_driver [[$source findITerm A] getNet]]
+      if { $source == "NULL" } {
+        break
+      }
+    }
+    set falling [expr { $source != "NULL" && [regexp {^sg13g2_inv_} [[$source getMaster] getName]] }]
+    if { $falling && !$inverted } {
       continue
     }
     set clock_pin [get_pins -quiet "[$inst getName]/CLK"]
@@ -90,7 +105,7 @@ proc prd_skew_registers { } {
     }
     set arrival [prd_skew_arrival $clock_pin]
     if { $arrival != "" } {
-      lappend registers [list $inst $net $arrival]
+      lappend registers [list $inst $net [expr { $falling ? $arrival - $half : $arrival }] $arrival]
     }
   }
   return $registers
@@ -175,15 +190,15 @@ proc prd_skew_range { registers } {
   return [list $earliest $latest]
 }
 
-# balancing: early leaves up to the floor
-set registers [prd_skew_registers]
+# balancing: early leaves up to the floor, falling-edge registers included
+set registers [prd_skew_registers 1]
 lassign [prd_skew_range $registers] earliest latest
 set floor [expr { $latest - $skew_balance }]
 set groups [dict create]
 foreach entry $registers {
-  lassign $entry inst net arrival
-  if { $floor - $arrival >= 0.02 } {
-    dict lappend groups [$net getName] [list [$inst getName] $arrival [expr { $floor - $arrival }]]
+  lassign $entry inst net insertion arrival
+  if { $floor - $insertion >= 0.02 } {
+    dict lappend groups [$net getName] [list [$inst getName] $arrival [expr { $floor - $insertion }]]
   }
 }
 utl::info FLW 963 [format "skew balancing: %d core_clk registers from %.3f to %.3f ns, %d earlier than %.3f ns on %d leaf nets" \
@@ -194,7 +209,7 @@ if { [dict size $groups] } {
 }
 
 # useful skew: later clocks where inputs are critical and outputs are not
-set registers [prd_skew_registers]
+set registers [prd_skew_registers 0]
 lassign [prd_skew_range $registers] earliest latest
 set ceiling [expr { min($latest - $skew_guard, max($earliest, $floor) + $skew_window) }]
 set groups [dict create]

@@ -1,5 +1,5 @@
-Runs 18 to 22: causes of run 16's misses, judged at global route
-================================================================
+Runs 18 to 22 and 24 to 26: causes of run 16's misses, judged at global route
+==============================================================================
 
 Run 16 missed setup at slow by 0.713 ns after routing, with 36 slew and 16
 capacitance pins over their limits, and its clock tree read 0.703 ns of skew
@@ -136,3 +136,75 @@ Setup at global route does not separate these runs: the loads that the
 sizing change aims at appear only after detailed routing. Global routing had
 no overflow in any run. The hold figures are the slow corner's, before the
 fast corner's repair is judged.
+
+Runs 24 to 26: scan order and the skew bound
+--------------------------------------------
+
+Run 23 (runs/final_7.rst) is the flow of runs 22 with a 0.45 ns balancing
+floor, from a clean checkout. At its global route the skew read 0.603 ns:
+the useful-skew branches, built to at most 2.39 ns, came out at 2.45 to
+2.52 ns once repair and legalization had moved their buffers. Runs 24 to 26
+start from run 23's placement, at four threads.
+
+In run 16 every scan link with hold cells (566) joined flops on different
+leaf nets, the capture clock later than the launch clock by 54 ps at the
+median (fast corner); no link within one leaf net had one. Run 24 stitches
+the chains again once the tree is built (flow/scan_reorder.tcl): links
+across leaf nets fell from 5,422 to 2,479, delay gates at global route from
+705 to 273, and hold endpoints before the tree's repair from 993 to 597.
+Scan wiring adds 5.5% of wire length (4,229 to 4,463 mm) and 1.7 points of
+routing usage, without overflow.
+
+Run 25 keeps useful skew 0.15 ns below the latest register (the floor plus
+0.3 ns), and run 26 balances the falling-edge registers too, whose insertion
+counts from the falling edge. Skew fell to 0.571 and 0.515 ns; setup gave up
+the part that useful skew had bought.
+
+.. list-table:: At global route, slow corner, from run 23's placement
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Insertion
+     - Skew
+     - Cells
+     - Delay gates
+     - Wire length
+   * - 23 (eight threads)
+     - +0.394 ns
+     - +0.053 ns
+     - 2.517 ns
+     - 0.603 ns
+     - 56,249
+     - 705
+     - 4,229 mm
+   * - 24
+     - +0.408 ns
+     - +0.012 ns
+     - 2.495 ns
+     - 0.582 ns
+     - 55,928
+     - 273
+     - 4,463 mm
+   * - 25
+     - +0.327 ns
+     - +0.030 ns
+     - 2.477 ns
+     - 0.571 ns
+     - 55,881
+     - 278
+     - 4,456 mm
+   * - 26
+     - +0.295 ns
+     - +0.032 ns
+     - 2.485 ns
+     - 0.515 ns
+     - 55,854
+     - 271
+     - 4,459 mm
+
+Runs 24 to 26 were not routed in detail. The committed flow is run 26's,
+with the falling-edge registers also recognised behind a balancing buffer
+(run 26 logged six of them in the useful-skew range, which changed nothing,
+since none was within its ceiling).
