@@ -1,5 +1,5 @@
 # checks of every landing, run by .ci/run
-.PHONY: ci ci-function ci-model ci-selftests scan-shift-selftest fourstate-selftest fourstate
+.PHONY: ci ci-function ci-model ci-selftests scan-shift-selftest fourstate-selftest fourstate sram-timing-selftest
 
 SIGNOFF_JOBS ?= 5
 
@@ -36,7 +36,24 @@ fourstate-selftest:
 	  || { echo "no failure for the planted outputs"; exit 1; }
 	@echo "fourstate failed the bad top on both planted outputs"
 
-ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest
+# the bench's SRAM timing checks on a copy of the accumulator wrapper whose
+# macro clock is inverted; the same run passes with the frozen RTL in CI's
+# bench group
+SRAM_CORES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+sram-timing-selftest:
+	@mkdir -p build/sram_timing
+	verilator --binary --timing -Wno-fatal -j 4 --top-module prd_tb +define+FUNCTIONAL -Mdir build/sram_timing/obj -o prd_tb \
+	  $(SRAM_CORES) tests/models/sg13g2_clock_gates.v $$(cat tests/cases/sram_timing_bad/files.f) tb/prd_tb.sv \
+	  > build/sram_timing/build.log 2>&1
+	@if build/sram_timing/obj/prd_tb +test=detect > build/sram_timing/run.log 2>&1 && ! grep -q "Error" build/sram_timing/run.log; then \
+	  echo "the SRAM timing checks passed the inverted macro clock"; exit 1; \
+	fi
+	@grep -q "u_a_timing.*A_MEN changed .* inside its hold time" build/sram_timing/run.log \
+	  || { echo "no hold error on the accumulator's A_MEN"; tail -5 build/sram_timing/run.log; exit 1; }
+	@echo "the SRAM timing checks failed the inverted macro clock"
+
+ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest
 
 # the flow to global placement with its checks, then the early sign-off check
 # of the placed database in both modes and the floorplan check

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// SRAM macros with their setup and hold checks
+`include "tests/models/sg13g2_sram_timing.sv"
+
 module prd_tb;
 
   typedef struct packed {
@@ -556,6 +559,8 @@ module prd_tb;
       drop_beat();
     end
     if (core) begin
+      sram_timing::core_reset = 1'b1;
+      sram_timing::reset_time = $realtime;
       core_rst_n = 1'b0;
       window_count = 0;
     end
@@ -569,11 +574,13 @@ module prd_tb;
     if (core && fe) begin
       #(core_length - 0.05);
       core_rst_n = 1'b1;
+      sram_timing::core_reset = 1'b0;
       #(fe_length - core_length);
       fe_rst_n = 1'b1;
     end else if (core) begin
       #(core_length - 0.05);
       core_rst_n = 1'b1;
+      sram_timing::core_reset = 1'b0;
     end else begin
       #(fe_length - 0.05);
       fe_rst_n = 1'b1;
@@ -588,6 +595,7 @@ module prd_tb;
     #(10.0 * core_period);
     wait_clear(0.0, 0.0);
     core_rst_n = 1'b1;
+    sram_timing::core_reset = 1'b0;
     #(1.5 * fe_period);
     wait_clear(0.0, 0.0);
     fe_rst_n = 1'b1;
