@@ -4,6 +4,72 @@ source $::env(PRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# far sinks
+# The tree builder left a few registers on upper tree nets, far from their
+# driver: in run 23 u_report.window_count[0]/CLK hung on a level-5 net that
+# spans 513 x 253 um, and its clock slew at typical read 156.56 ps at sign-off
+# (150 allowed). Each register more than 150 um from its clock driver gets a
+# buffer of its own beside it; pins within 40 um of each other share one.
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set far [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$clock_iterm getAvgXY] found px py
+  if { (abs($px - $dx) + abs($py - $dy)) / $dbu > 150 } {
+    dict lappend far [$net getName] [list [$inst getName] [expr { $px / $dbu }] [expr { $py / $dbu }]]
+  }
+}
+set far_buffers 0
+dict for {net_name pins} $far {
+  set groups {}
+  foreach pin $pins {
+    lassign $pin name x y
+    set placed 0
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      lassign [lindex $groups $i 0] - gx gy
+      if { abs($x - $gx) + abs($y - $gy) < 40 } {
+        lset groups $i [concat [lindex $groups $i] [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $pin]
+    }
+  }
+  foreach group $groups {
+    set loads {}
+    foreach pin $group {
+      lappend loads [get_pins "[lindex $pin 0]/CLK"]
+    }
+    lassign [lindex $group 0] name x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads -location [list $x $y] \
+      -buffer_name prd_far_$far_buffers -net_name prd_far_net_$far_buffers
+    [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
+    incr far_buffers
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 957 "far clock sinks: [tcl::mathop::+ 0 {*}[lmap pins [dict values $far] { llength $pins }]] registers more than 150 um from their clock driver, $far_buffers buffers"
+
 # early leaves balanced, then later clocks where inputs are critical
 source $::env(FLOW_DIR)/useful_skew.tcl
 

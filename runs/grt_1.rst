@@ -1,4 +1,4 @@
-Runs 18 to 22 and 24 to 26: causes of run 16's misses, judged at global route
+Runs 18 to 22 and 24 to 27: causes of run 16's misses, judged at global route
 ==============================================================================
 
 Run 16 missed setup at slow by 0.713 ns after routing, with 36 slew and 16
@@ -208,3 +208,15 @@ Runs 24 to 26 were not routed in detail. The committed flow is run 26's,
 with the falling-edge registers also recognised behind a balancing buffer
 (run 26 logged six of them in the useful-skew range, which changed nothing,
 since none was within its ceiling).
+
+Run 27: far clock sinks
+-----------------------
+
+Run 23's one clock pin over the slew limit at typical (156.56 ps at
+u_report.window_count[0]/CLK) hung on a level-5 tree net spanning 513 x
+253 um. Run 27 (run 26 plus flow/post_cts.tcl's far-sink step) gives every
+register more than 150 um from its clock driver a sg13g2_buf_8 beside it:
+39 registers, 37 buffers. On placement parasitics with the typical Liberty
+that pin's slew went from 278 ps to under 96 ps, the worst of any clock pin.
+At global route: setup +0.352 ns, hold +0.076 ns, insertion 2.469 ns, skew
+0.499 ns at slow, 276 delay gates.
