@@ -30,3 +30,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 25,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.327,0.00,0.030,,0,,60.6,55881,1028279,55,278,,2.477,0.571,278,0.44,
 26,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.295,0.00,0.032,,0,,60.5,55854,1027362,55,271,,2.485,0.515,271,0.43,
 27,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.352,0.00,0.076,,0,,60.6,55881,1028329,55,276,,2.469,0.499,276,0.44,
+23,final_7.rst,6_final,0.017,0.00,0.213,0.060,0,0,60.8,56495,1036068,55,894,,2.372,0.719,894,1.41,5595
