@@ -1,5 +1,12 @@
 # extracted views and rerouting, for the route repair and the ECO
 
+# The detailed routing step does not apply the flow's don't-use list, so the
+# repairs here used sg13g2_buf_1 again: run 26's route repair put one at a
+# fanout of 8 and 341 fF (2.1 ns of slew) on its worst path.
+if { [info exists ::env(DONT_USE_CELLS)] && [llength $::env(DONT_USE_CELLS)] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # In a session of its own, detailed routing reads every existing wire back at
 # the layer's default width, the wires of nets with a non-default rule
 # included, and reroutes round them: on run 16's database 25 of the 48

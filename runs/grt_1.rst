@@ -204,10 +204,18 @@ the part that useful skew had bought.
      - 271
      - 4,459 mm
 
-Runs 24 to 26 were not routed in detail. The committed flow is run 26's,
-with the falling-edge registers also recognised behind a balancing buffer
-(run 26 logged six of them in the useful-skew range, which changed nothing,
-since none was within its ceiling).
+Run 26 was then routed in detail at four threads. Its route repair read
+-0.547 ns on its first extracted view and -1.396 ns after the repair (run 23:
+-0.353 and -0.130 ns). The worst path (u_report.fetch[3] to next_entry[7])
+runs through a fanout buffer that the route repair inserted as sg13g2_buf_1,
+at fanout 8 and 341 fF with 2.145 ns of slew: the detailed routing step does
+not apply the flow's don't-use list, so the repairs there used drive-1
+buffers again (run 23's final layout holds 12; fanout8916 is not in run
+26's global-route database). flow/route_view.tcl now applies the list. Runs
+24 and 25 were not routed in detail. The committed flow is run 26's, with
+the falling-edge registers also recognised behind a balancing buffer (run 26
+logged six of them in the useful-skew range, which changed nothing, since
+none was within its ceiling).
 
 Run 27: far clock sinks
 -----------------------
