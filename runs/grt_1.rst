@@ -211,7 +211,9 @@ runs through a fanout buffer that the route repair inserted as sg13g2_buf_1,
 at fanout 8 and 341 fF with 2.145 ns of slew: the detailed routing step does
 not apply the flow's don't-use list, so the repairs there used drive-1
 buffers again (run 23's final layout holds 12; fanout8916 is not in run
-26's global-route database). flow/route_view.tcl now applies the list. Runs
+26's global-route database). Its first ECO pass then read -0.333 ns (TNS
+-6.12 ns) with no slew or capacitance miss; the run had not finished its
+second pass when this record was written. flow/route_view.tcl now applies the list. Runs
 24 and 25 were not routed in detail. The committed flow is run 26's, with
 the falling-edge registers also recognised behind a balancing buffer (run 26
 logged six of them in the useful-skew range, which changed nothing, since
