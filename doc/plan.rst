@@ -840,6 +840,18 @@ last paths.
 Clock tree
 ----------
 
+Each clock gate of the RTL is split into copies of at most eight registers
+each, within 250 um, and each copy stands at the centre of its registers
+(flow/clock_gates.tcl). The tree builder builds the tree of each clock port
+to the gates' clock pins and the ungated registers only (``-clk_nets``), and
+each gate drives its registers through one sg13g2_buf_8 beside it. Built
+through the gates as well, the tree put a root buffer and two levels of
+sg13g2_buf_16 behind every one of the 809 gate copies: 2,388 buffers and
+107,000 um2, a tenth of the cell area, with 47,000 um2 in the selector band
+alone, which took that band to 73.4% (run 23). A gate of drive strength 1
+driving its registers directly gave 0.73 ns of clock slew at the slow corner
+(run 29).
+
 The tree builder's own non-default rules (double spacing on most clock nets)
 are taken off after the tree is built, and only the trunk keeps a rule of
 double width and double spacing (the nets that carry the clock to at least a
@@ -851,14 +863,17 @@ in a session of its own (see Rerouting below).
 Skew balancing and useful skew
 ------------------------------
 
-The tree builder balances every leaf to one target, but it left a few leaves
-well ahead of the rest: on placement parasitics at the slow corner run 21's
-registers ran from 1.84 to 2.47 ns with 98% of them between 1.96 and 2.35
-ns. After the tree every core_clk register that is more than 0.45 ns ahead
-of the latest register gets a later branch of sg13g2_buf_2 buffers on its
-leaf net, up to that floor (flow/useful_skew.tcl), which leaves 0.15 ns of
-the 0.6 ns target for the changes that routing brings. Falling-edge
-registers count from the falling edge.
+The tree builder balances the gates' clock pins against the ungated
+registers, so a gated register comes a gate and a buffer later than an
+ungated one, and the tone macros hang on upper tree nets: at global route
+the macro clock pins came from 1.425 ns and the registers from 1.808 ns at
+the slow corner (run 30). After the tree every core_clk register and macro
+clock pin that is more than 0.40 ns ahead of the latest register gets a
+later branch of sg13g2_buf_8 buffers on its leaf net, up to that floor
+(flow/useful_skew.tcl), which leaves 0.2 ns of the 0.6 ns target for the
+changes that routing brings. A branch can drive a whole cluster of eight
+registers, and sg13g2_buf_2 there gave 270 ps of clock slew at typical.
+Falling-edge registers count from the falling edge.
 
 Then each core_clk register with less than 0.7 ns of setup slack at its
 inputs (placement parasitics, before repair) is given a later clock by half

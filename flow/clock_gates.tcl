@@ -128,6 +128,35 @@ foreach gate $gates {
 }
 utl::info FLW 960 "split [llength $gates] clock gates into [expr { [llength $gates] + $copies }] of at most $cluster_size sinks"
 
+# a buffer behind every gate
+# The tree is built to the gates' clock pins alone (CTS_ARGS), so nothing
+# else drives a gate's cluster. A drive-1 gate on eight registers read 0.73 ns
+# of slew at the slow corner. The buffer stands beside the gate and takes its
+# net with the sinks, and the gate drives the buffer alone.
+set drive_master [[ord::get_db] findMaster $::env(PRD_GATE_BUFFER)]
+set driven 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $drive_master "[$inst getName]_drive"]
+  set inner [odb::dbNet_create $block "[$net getName]_gate"]
+  $inner setSigType CLOCK
+  $output disconnect
+  $output connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr driven
+}
+utl::info FLW 966 "$driven clock gates drive their clusters through $::env(PRD_GATE_BUFFER)"
+
 global_connect
 detailed_placement
 check_placement

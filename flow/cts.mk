@@ -15,6 +15,15 @@ export PRD_GATE_CLUSTER_SPAN = 250
 # setup; 100 um stacked twice the levels on the way up the centre band.
 export CTS_BUF_DISTANCE = 300
 
+# The tree reaches the clock gates' pins and the ungated registers. Built
+# through the gates as well, it put a root and two levels of sg13g2_buf_16
+# behind each of the 809 gate copies: 2,388 buffers and 107,000 um2, 10% of
+# the cell area, and 47,000 um2 in the selector band alone (run 23). Each gate
+# drives its cluster through one buffer instead (clock_gates.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -clk_nets {core_clk fe_clk}
+export PRD_GATE_BUFFER = sg13g2_buf_8
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree exists, and setup and hold are repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1

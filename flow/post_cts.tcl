@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
       set driver $iterm
     }
   }
-  if { $driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+  # a gate's own buffer drives a cluster that clock_gates.tcl bounded
+  if { $driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] ||
+       [regexp {_drive$} [[$driver getInst] getName]] } {
     continue
   }
   lassign [$driver getAvgXY] found dx dy

@@ -8,13 +8,12 @@
 # share one branch, delayed by the smallest amount any of them needs. Hold is
 # left to the repair that follows. Clock gates and macros are never moved.
 #
-# Balancing comes first. The tree builder left a few leaves well ahead of the
-# rest (run 21's tree: registers from 1.84 to 2.47 ns at the slow corner
-# on placement parasitics, 98% of them between 1.96 and 2.35 ns). Every
-# register earlier than the latest register less PRD_SKEW_BALANCE is delayed
-# to that floor, which leaves 0.15 ns of the 0.6 ns target for routing. With
-# 0.5 ns the leaves 20 to 80 ps short of the floor stayed where they were and
-# skew at global route read 0.579 ns (run 22).
+# Balancing comes first. The tree reaches the clock gates and the ungated
+# registers, and a gated register comes a gate and a buffer later than an
+# ungated one. Every register and macro clock pin earlier than the latest
+# register less PRD_SKEW_BALANCE is delayed to that floor, which leaves
+# 0.2 ns of the 0.6 ns target for routing. With 0.45 ns skew at global route
+# read 0.490 ns, with 0.40 ns 0.440 ns (runs 32 and 33).
 #
 # Then a register whose worst setup slack at its inputs is below
 # PRD_SKEW_SLACK may come later by half the difference between the slack of
@@ -26,14 +25,16 @@
 # Balancing counts registers behind an inverted leaf from the falling edge;
 # useful skew leaves them alone.
 
-set skew_balance [expr { [info exists ::env(PRD_SKEW_BALANCE)] ? $::env(PRD_SKEW_BALANCE) : 0.45 }]
+set skew_balance [expr { [info exists ::env(PRD_SKEW_BALANCE)] ? $::env(PRD_SKEW_BALANCE) : 0.40 }]
 set skew_slack [expr { [info exists ::env(PRD_SKEW_SLACK)] ? $::env(PRD_SKEW_SLACK) : 0.7 }]
 set skew_max [expr { [info exists ::env(PRD_SKEW_MAX)] ? $::env(PRD_SKEW_MAX) : 0.5 }]
 set skew_window [expr { [info exists ::env(PRD_SKEW_WINDOW)] ? $::env(PRD_SKEW_WINDOW) : 0.3 }]
 # smallest delay worth a buffer, and the guard below the latest register
 set ::skew_step 0.08
 set skew_guard 0.15
-set ::skew_cell sg13g2_buf_2
+# A branch can drive a whole cluster of eight registers, on which
+# sg13g2_buf_2 gave 270 ps of clock slew at typical (150 ps allowed).
+set ::skew_cell sg13g2_buf_8
 set ::skew_levels 5
 set ::skew_count 0
 
@@ -112,7 +113,7 @@ proc prd_skew_registers { inverted } {
 }
 
 # Builds one delayed branch for each leaf net of groups, a dict from net name
-# to {register arrival delay} entries, and returns the number of buffers.
+# to {clock pin, arrival, delay} entries, and returns the number of buffers.
 proc prd_skew_build { groups label } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
@@ -125,9 +126,9 @@ proc prd_skew_build { groups label } {
     set sum_y 0.0
     foreach member $members {
       lassign $member name arrival delay
-      lappend pins [get_pins "$name/CLK"]
+      lappend pins [get_pins $name]
       set target [expr { min($target, $arrival + $delay) }]
-      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
       set sum_x [expr { $sum_x + $x / $dbu }]
       set sum_y [expr { $sum_y + $y / $dbu }]
     }
@@ -137,7 +138,7 @@ proc prd_skew_build { groups label } {
     incr ::skew_count
     # the new buffer drives the chosen pins, whatever name it took
     set first [lindex $members 0 0]
-    set out_net [[[$block findInst $first] findITerm CLK] getNet]
+    set out_net [[sta::sta_to_db_pin [get_pins $first]] getNet]
     $out_net setSigType CLOCK
     lappend branches [list $out_net $pins $target $location $first]
   }
@@ -158,7 +159,7 @@ proc prd_skew_build { groups label } {
       insert_buffer -buffer_cell $::skew_cell -net [$out_net getName] -location $location \
         -buffer_name prd_skew_$::skew_count -net_name prd_skew_net_$::skew_count
       incr ::skew_count
-      set new_net [[[$block findInst $first] findITerm CLK] getNet]
+      set new_net [[sta::sta_to_db_pin [get_pins $first]] getNet]
       $new_net setSigType CLOCK
       lappend next [list $new_net $pins $target $location $first]
     }
@@ -171,7 +172,7 @@ proc prd_skew_build { groups label } {
   dict for {net_name members} $groups {
     foreach member $members {
       lassign $member name arrival delay
-      if { [prd_skew_arrival [get_pins "$name/CLK"]] < $arrival + $delay - $::skew_step } {
+      if { [prd_skew_arrival [get_pins $name]] < $arrival + $delay - $::skew_step } {
         incr short
       }
     }
@@ -198,11 +199,38 @@ set groups [dict create]
 foreach entry $registers {
   lassign $entry inst net insertion arrival
   if { $floor - $insertion >= 0.02 } {
-    dict lappend groups [$net getName] [list [$inst getName] $arrival [expr { $floor - $insertion }]]
+    dict lappend groups [$net getName] [list "[$inst getName]/CLK" $arrival [expr { $floor - $insertion }]]
   }
 }
-utl::info FLW 963 [format "skew balancing: %d core_clk registers from %.3f to %.3f ns, %d earlier than %.3f ns on %d leaf nets" \
-  [llength $registers] $earliest $latest [tcl::mathop::+ 0 {*}[lmap members [dict values $groups] { llength $members }]] \
+
+# Macro clock pins are balanced to the same floor. The tree builder hangs the
+# tone macros on upper tree nets, and they came 0.4 ns ahead of the earliest
+# register (1.425 ns against 1.804 ns at global route).
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clocks [get_property $pin clocks]
+    if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] != "core_clk" } {
+      continue
+    }
+    set arrival [prd_skew_arrival $pin]
+    if { $arrival != "" && $floor - $arrival >= 0.02 } {
+      dict lappend groups [$net getName] [list [get_full_name $pin] $arrival [expr { $floor - $arrival }]]
+      incr macro_pins
+    }
+  }
+}
+utl::info FLW 963 [format "skew balancing: %d core_clk registers from %.3f to %.3f ns, %d registers and %d macro clock pins earlier than %.3f ns on %d leaf nets" \
+  [llength $registers] $earliest $latest \
+  [expr { [tcl::mathop::+ 0 {*}[lmap members [dict values $groups] { llength $members }]] - $macro_pins }] $macro_pins \
   $floor [dict size $groups]]
 if { [dict size $groups] } {
   prd_skew_build $groups "skew balancing"
@@ -237,7 +265,7 @@ foreach entry $registers {
     continue
   }
   incr chosen
-  dict lappend groups [$net getName] [list $name $arrival $delay]
+  dict lappend groups [$net getName] [list "$name/CLK" $arrival $delay]
   utl::report [format "  skew %-60s arrival %.3f in %.3f out %.3f delay %.3f" $name $arrival $in_setup $out_setup $delay]
 }
 utl::info FLW 964 [format "useful skew: %d core_clk registers from %.3f to %.3f ns, ceiling %.3f ns, %d with input slack under %.2f ns and room to move, on %d leaf nets" \

@@ -30,7 +30,11 @@ source $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set ::prd_rc_corner $corner
 source $root/flow/layer_rc.tcl
-if { [info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)] } {
+if { [info exists ::env(CHECK_SPEF)] } {
+  if { ![file isfile $::env(CHECK_SPEF)] } {
+    puts "FAIL parasitics: $::env(CHECK_SPEF) is missing"
+    exit 1
+  }
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
