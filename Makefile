@@ -135,11 +135,13 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_place.odb
 	done
 	@echo "check_floorplan failed the bad case on every planted fault"
 
-# own checks of the final layout
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-CHECK_LOGS = $(PRD_ROOT)/build/checks
+# own checks of the final layout, of the base or (CHECK_VARIANT=eco) of the ECO
+CHECK_VARIANT ?= base
+CHECK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/prd/$(CHECK_VARIANT)
+FINAL_ODB = $(CHECK_RESULTS)/6_final.odb
+FINAL_GDS = $(CHECK_RESULTS)/6_final.gds
+FINAL_SPEF = $(CHECK_RESULTS)/6_final.spef
+CHECK_LOGS = $(PRD_ROOT)/build/checks/$(CHECK_VARIANT)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-outline: $(FINAL_ODB)
@@ -168,7 +170,7 @@ check-tm2: $(FINAL_GDS)
 # every chain of the final netlist shifted with a pattern, failing on a wrong bit
 check-scan-shift: $(FINAL_ODB)
 	@mkdir -p build/scansim $(CHECK_LOGS)
-	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --work build/scansim/final > $(CHECK_LOGS)/scan_shift.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v --work build/scansim/$(CHECK_VARIANT) > $(CHECK_LOGS)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E "^(SCAN SHIFT|FAIL|CHAIN)" $(CHECK_LOGS)/scan_shift.log; exit $$status
 
 checks: check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift
@@ -208,16 +210,21 @@ check-tm2-selftest:
 
 checks-selftest: check-floorplan-selftest check-clock-tree-selftest check-hold-buffers-selftest check-tm2-selftest
 
-# Everything from a clean build folder to GDS, then sign-off and the own
-# checks. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
+# Everything from a clean build folder: the base to GDS, its sign-off and own
+# checks, then the kit-update ECO, its sign-off and own checks, and the
+# hand-off views. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes both configurations' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(KIT_UPDATE) $(PRD_ROOT)/build/checks
 	$(MAKE) gds
 	@status=0; \
 	signoff run signoff/prd.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan checks fourstate || status=1; \
+	$(MAKE) eco || exit 1; \
+	signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks checks CHECK_VARIANT=eco || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # flow to global placement, held to constraints, macros and supplies
@@ -278,3 +285,5 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 
 include ci.mk
 include eco/kit.mk
+include eco/eco.mk
+include eco/views.mk

@@ -53,7 +53,7 @@ sram-timing-selftest:
 	  || { echo "no hold error on the accumulator's A_MEN"; tail -5 build/sram_timing/run.log; exit 1; }
 	@echo "the SRAM timing checks failed the inverted macro clock"
 
-ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest
+ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest views-selftest
 
 # the flow to global placement with its checks, then the early sign-off check
 # of the placed database in both modes and the floorplan check

@@ -68,3 +68,186 @@ faults is reported and no other.
 The ECO sign-off configuration names the updated views in one
 ``[[corner]]`` entry per corner (``lib`` and ``rcx``) and in ``[platform]``
 (``lef``, technology LEF first, ``gds`` and ``netlist``).
+
+ECO flow
+========
+
+The ECO applies the kit update to the base's final database
+(``build/flow/results/ihp-sg13g2/prd/base/6_final.odb``) and writes its own
+results as the flow's variant ``eco`` (``build/flow/results/ihp-sg13g2/prd/eco/``).
+``make eco`` runs eco/eco.tcl through the flow's make (target ``run``), with
+the base database and the kit update's manifest.json in ``ECO_BASE_ODB`` and
+``ECO_MANIFEST``. The RTL, the constraints and the flow scripts of the base
+are not changed, so ``make`` still rebuilds the base database that the ECO
+starts from.
+
+Each pass runs in an openroad session of its own and writes its database as
+``5_eco_N.odb``, which the next pass reads. A second incremental global route
+in one session ended in a segmentation fault on run 16's database. There are
+``ECO_PASSES`` passes (four by default), and one more session measures the
+result and fills it.
+
+The first pass starts from the base:
+
+#. The fill cells are removed, and the layout is extracted with the updated
+   OpenRCX rules of the flow. This first view is extracted ahead of the swap,
+   because a swapped cell's pins lie elsewhere in its new layout and its old
+   wires end off them until they are routed again. Nets and pin names are the
+   same on both sides of the swap.
+#. Every instance of a withdrawn cell is swapped in place: the delay gates for
+   sg13g2_buf_2, and sg13g2_mux2_1 for sg13g2_mux2_2, which has the same pins
+   and is one site wider. sg13g2_buf_1 is on the flow's don't-use list, and
+   sg13g2_buf_2 fits in a delay gate's site. The script stops if a withdrawn
+   cell has no replacement. The swapped database is written as
+   ``5_eco_swap.odb`` for sign-off's ``[frozen]`` table.
+
+Every pass then takes these steps:
+
+#. The updated Liberty of the slow and fast corners is read, with the SRAM
+   views that flow/config.mk names. The withdrawn cells join the flow's
+   don't-use list, and the script stops if any cell in the design has no
+   timing model. Estimates of the nets that the pass changes use the updated
+   layer parasitics (capacitance times 1.08).
+#. The extracted view is read in the shift and func modes, as the route
+   repair reads it (flow/route_view.tcl). If setup, hold, slew and
+   capacitance pass in both, with slew and capacitance at least 1% under
+   their limits, the pass writes the database unchanged.
+#. Setup is repaired to 0.05 ns in func by sizing and pin swaps alone. They
+   leave the wires as they are, so the extracted view still holds after
+   them.
+#. Slew, capacitance and the rest of setup are repaired by buffers, as the
+   flow's ECO stage repairs them (Patchouli-PRD plan, ECO after routing). An
+   sg13g2_buf_4 is put at the driver of every net whose slew or capacitance
+   is within 1% of its limit in either mode and of every driver with more
+   than 0.5 ns of output slew on the worst path to a failing endpoint, and
+   beside every input pin with such a miss of its own on a net whose driver
+   has none.
+#. Hold is repaired to 0.05 ns in func and then in shift, with the cells that
+   remain (buffers and sizing).
+#. Cells that the pass left as they were are locked while detailed placement
+   legalizes the new, resized and swapped cells, and are placed again after
+   it. Macros are fixed and never move.
+#. The nets of every new, moved or resized cell are routed again, together
+   with every net that carries a non-default rule (Patchouli-PRD plan,
+   Rerouting), and antenna violations are repaired with up to three further
+   detailed routes.
+
+The margin of 1% is there because OpenSTA counts no violation where a pin
+is over its limit by less than its tolerance: on run 16's database a tone
+macro's A_DOUT[1] read 64.4 fF against 64 fF both in the flow's view and in
+sign-off, which failed it. On the same database, repair_design and
+repair_timing with buffering took setup from -1.058 to -0.488 ns and left 51
+slew and 15 capacitance pins after routing, because the buffered long nets
+came back with new detours round the macros. Hold is repaired after the
+buffers, since they move the arrival times that it pads. The swapped delay
+gates are not counted on to hold their old delay: every pass times hold again
+on the extracted view of the updated kit.
+
+The last session extracts the layout once more, logs the figures against
+the base, places the fill cells and writes ``6_1_fill.odb``, with the base's
+final SDC as ``6_1_fill.sdc``. ``make eco`` then runs the flow's own
+``do-6_report`` and ``do-gds`` steps of variant ``eco``, with the views of the
+kit update given on the make command line:
+
+.. list-table:: Views of the ECO's final steps
+   :header-rows: 1
+
+   * - Variable
+     - Value
+   * - TECH_LEF, SC_LEF
+     - updated technology and cell LEF of the platform
+   * - SLOW_LIB_FILES, FAST_LIB_FILES, LIB_FILES
+     - updated cell Liberty, followed by the SRAM views of flow/config.mk
+   * - GDS_FILES
+     - updated cell GDS, followed by the SRAM layouts of flow/config.mk
+   * - LAYER_PARASITICS_FILE
+     - updated flow/layer_rc.tcl
+   * - RCX_RULES
+     - updated OpenRCX rules of the platform
+   * - NUM_CORES
+     - ``ECO_CORES``, eight by default, as the base flow
+
+The GDS merge therefore finds no withdrawn cell in its libraries, and no
+instance can use one.
+
+The logs (``build/flow/logs/ihp-sg13g2/prd/eco/5_eco_N.log``, one a session)
+record the figures of the ECO:
+
+.. list-table:: Figures in the ECO's logs
+   :header-rows: 1
+
+   * - Message
+     - Content
+   * - FLW-0981
+     - instances swapped, for each withdrawn cell (first pass)
+   * - FLW-0985
+     - endpoints that the delay gates fed: scan links (scan data pins), macro
+       inputs, crossings (capture registers of the ingress FIFO) and other
+       registers (first pass)
+   * - FLW-0971
+     - setup, hold, total negative slack, slew and capacitance pins of each
+       mode at the start of each session
+   * - FLW-0993
+     - buffers of each pass, by the reason for each (the sizing is in the
+       repair's own table above it)
+   * - FLW-0984
+     - instances added, removed, resized and moved against the base, after
+       each legalization and at the end
+   * - FLW-0970
+     - nets routed again in each pass
+   * - FLW-0988
+     - each figure of FLW-0971 before the first pass and after the last
+   * - FLW-0989
+     - hold buffers added, by the endpoints that they feed
+
+Checks
+======
+
+``make eco-checks`` runs eco/checks.tcl on the ECO's final database against
+the base's final database and the manifest. Fill cells are left out of both.
+
+.. list-table:: Checks of the ECO
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - withdrawn
+     - no instance uses a cell that the manifest lists as withdrawn
+   * - changed
+     - the instances added, removed, resized or moved, each counted once, are
+       under 10% of the base's instances
+   * - macros
+     - every macro of the base is in the ECO database with the same cell,
+       location and orientation
+
+A check whose input is missing or can't be read fails with the words "can't
+run". ``make eco-checks-selftest`` runs the checks on two bad cases in
+tests/cases/eco_bad. The first plants a withdrawn delay gate, an accumulator
+macro moved by 10 um and a move of one instance in eight into the ECO
+database in memory. The second names a base database that does not exist and
+a manifest that ends in the middle. The self-test passes only when every
+check fails on both.
+
+Sign-off
+========
+
+signoff/prd_eco.toml includes the specification's limits and holds the same
+modes, macros, inserted scan, allowed structures and crossings as
+signoff/prd.toml. Its ``[[corner]]`` entries name the updated Liberty and the
+updated OpenRCX rules of the kit at each corner, and ``[platform]`` names the
+updated LEF, GDS and CDL. Sign-off reads the synthesized netlist of the base,
+because the ECO changes no function.
+
+The ``[frozen]`` table keeps the outline, the pin shapes and their order, the
+ports, the logic and the clock tree. Placement and the netlist are left out,
+because the ECO adds buffers and resizes and moves cells. It compares the ECO
+database with the swapped base (``5_eco_swap.odb``) rather than with the base
+itself. Sign-off reads both netlists with the updated Liberty, which has no
+model of a withdrawn cell, and against the base every delay gate and
+sg13g2_mux2_1 then reads as a changed cell (3,620 logic changes on run 16's
+database). The swap itself is covered by equiv, which proves the final
+netlist against the synthesized one, and by the ECO's own checks.
+
+The build folder and the kit update's folder are the variables ``flow`` and
+``kit``, so a trial on another build folder runs as
+``signoff run signoff/prd_eco.toml -D flow=FOLDER --out OUT``.

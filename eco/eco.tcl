@@ -1,0 +1,390 @@
+package require json
+
+source $::env(FLOW_DIR)/route_view.tcl
+
+# updated kit views
+set file [open $::env(ECO_MANIFEST)]
+set manifest [json::json2dict [read $file]]
+close $file
+set withdrawn [dict get $manifest withdrawn]
+set platform [dict get $manifest platform]
+# prd_route_view extracts in a session of its own, which reads the rules from here
+set ::env(RCX_RULES) [dict get $platform rcx_rules]
+
+# Each pass runs in a session of its own on the database that the pass
+# before wrote, and the session after the last pass only measures and fills.
+# A second incremental global route in one session ended in a segmentation
+# fault on run 16's database.
+set pass $::env(ECO_PASS)
+set passes $::env(ECO_PASSES)
+set results $::env(RESULTS_DIR)
+
+# base cells without fill, for the figures
+proc prd_eco_base { path } {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set cells [dict create]
+  foreach inst [[[$database getChip] getBlock] getInsts] {
+    if { ![[$inst getMaster] isFiller] } {
+      dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+  }
+  odb::dbDatabase_destroy $database
+  return $cells
+}
+set base [prd_eco_base $::env(ECO_BASE_ODB)]
+
+# Pins that a set of buffers feeds, traced through any further buffers:
+# scan links (scan data pins), macro inputs, crossings (the capture registers
+# of the ingress FIFO) and other pins.
+proc prd_eco_sites { insts } {
+  set sites [dict create "scan links" 0 "macro inputs" 0 crossings 0 other 0]
+  set seen [dict create]
+  set nets {}
+  foreach inst $insts {
+    lappend nets [[$inst findITerm X] getNet]
+  }
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set pin [$load getName]/[[$iterm getMTerm] getName]
+      if { [$iterm getIoType] != "INPUT" || [dict exists $seen $pin] } {
+        continue
+      }
+      dict set seen $pin 1
+      if { [string match sg13g2_buf_* [[$load getMaster] getName]] } {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif { [[$load getMaster] isBlock] } {
+        dict incr sites "macro inputs"
+      } elseif { [[$iterm getMTerm] getName] == "SCD" } {
+        dict incr sites "scan links"
+      } elseif { [regexp {^u_ingress\.(g_wr_sync|g_rd_sync|u_enable_sync|beat_)} [$load getName]] } {
+        dict incr sites crossings
+      } else {
+        dict incr sites other
+      }
+    }
+  }
+  return $sites
+}
+
+# added, removed, resized and moved instances against the base
+proc prd_eco_changes { base label } {
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    dict set present $name 1
+    if { ![dict exists $base $name] } {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $base $name] location master
+    if { $master != [[$inst getMaster] getName] } {
+      dict incr counts resized
+    } elseif { $location != [$inst getLocation] } {
+      dict incr counts moved
+    }
+  }
+  dict for {name place} $base {
+    if { ![dict exists $present $name] } {
+      dict incr counts removed
+    }
+  }
+  set changed [tcl::mathop::+ {*}[dict values $counts]]
+  utl::info FLW 984 [format "%s: %d added, %d removed, %d resized, %d moved, %d of %d base instances changed (%.2f%%)" \
+    $label {*}[dict values $counts] $changed [dict size $base] [expr { 100.0 * $changed / [dict size $base] }]]
+}
+
+if { $pass == 1 } {
+  read_db $::env(ECO_BASE_ODB)
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [prd_route_cells]
+
+  # The first view is extracted before the swap: a swapped cell's pins lie
+  # elsewhere in its new layout, so its old wires end off them until they are
+  # routed again. The nets and pin names are the same on both sides.
+  set view [prd_route_view eco_1]
+
+  # withdrawn cells
+  # sg13g2_buf_1 is on the flow's don't-use list, and sg13g2_buf_2 fits in a
+  # delay gate's place. sg13g2_mux2_2 is one site wider than sg13g2_mux2_1.
+  set replacements {sg13g2_dlygate* sg13g2_buf_2 sg13g2_mux2_1 sg13g2_mux2_2}
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni $withdrawn } {
+      continue
+    }
+    set replacement {}
+    foreach {pattern name} $replacements {
+      if { [string match $pattern $master] } {
+        set replacement $name
+      }
+    }
+    if { $replacement == "" || ![$inst swapMaster [[ord::get_db] findMaster $replacement]] } {
+      utl::error FLW 980 "ECO: no swap for [$inst getName] ($master)"
+    }
+    dict lappend swapped "$master -> $replacement" $inst
+  }
+  dict for {swap insts} $swapped {
+    utl::info FLW 981 "ECO swap $swap: [llength $insts] instances"
+  }
+  # the start of sign-off's [frozen] comparison
+  write_db $results/5_eco_swap.odb
+  utl::info FLW 985 "ECO: the delay gates fed [prd_eco_sites [concat {*}[dict values [dict filter $swapped key sg13g2_dlygate*]]]]"
+} else {
+  read_db $results/5_eco_[expr { $pass - 1 }].odb
+  set block [ord::get_db_block]
+  set before [prd_route_cells]
+  set view [prd_route_view eco_$pass]
+}
+
+# timing views of both flow corners, SRAMs as the flow reads them
+define_corners slow fast
+foreach corner {slow fast} {
+  set libraries [dict values [dict filter [dict get $platform lib] key ${corner}_*]]
+  if { [llength $libraries] != 1 } {
+    utl::error FLW 982 "ECO: the manifest has [llength $libraries] $corner Liberty files"
+  }
+  lappend libraries {*}$::env(ADDITIONAL_[string toupper $corner]_LIBS)
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+set_dont_use [concat $::env(DONT_USE_CELLS) $withdrawn]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getName]
+}
+dict for {master inst} $masters {
+  if { [sta::find_liberty_cell $master] == "NULL" } {
+    utl::error FLW 983 "ECO: $inst ($master) has no timing model in the updated Liberty"
+  }
+}
+
+# estimates for the nets that the repairs change, at the updated capacitance
+source [dict get $manifest project layer_rc]
+estimate_parasitics -placement
+
+# Nets with a slew or capacitance within 1% of its limit in the loaded mode,
+# and input pins with such a miss of their own (macro inputs have tighter
+# limits). The worst pins are read with their slack, because
+# report_check_types -violators leaves out pins over their limit by less than
+# OpenSTA's tolerance: a tone macro's A_DOUT[1] at 64.35 fF against 64 fF,
+# which sign-off counts (run 16's database).
+proc prd_eco_electrical { nets_name loads_name } {
+  upvar $nets_name nets
+  upvar $loads_name loads
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits -digits 4
+  }
+  foreach line [split $report "\n"] {
+    if { ![regexp {\((MET|VIOLATED)\)$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slack] } {
+      utl::error FLW 990 "ECO: unparsed line of the electrical report: $line"
+    }
+    if { $slack >= 0.01 * $limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 991 "ECO: no net on $name"
+    }
+    if { [$iterm getIoType] == "INPUT" } {
+      dict set loads $name [[$iterm getNet] getName]
+    } else {
+      dict set nets [[$iterm getNet] getName] "$name, electrical"
+    }
+  }
+}
+
+# nets of slow drivers on the worst path to each failing endpoint
+proc prd_eco_slow_drivers { nets_name slew_limit } {
+  upvar $nets_name nets
+  with_output_to_variable report {
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
+      -fields {slew cap} -digits 3
+  }
+  foreach line [split $report "\n"] {
+    # capacitance, slew, delay, time, edge, output pin, cell
+    if { ![regexp {^\s+[0-9.]+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \(} $line -> slew name] } {
+      continue
+    }
+    if { $slew <= $slew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 991 "ECO: no net on $name"
+    }
+    set net_name [[$iterm getNet] getName]
+    if { ![dict exists $nets $net_name] } {
+      dict set nets $net_name "$name, slew $slew ns"
+    }
+  }
+}
+
+# extracted view in both modes
+set nets [dict create]
+set loads [dict create]
+set figures [dict create]
+foreach mode {shift func} {
+  prd_route_mode $mode $view
+  set label [expr { $pass > $passes ? "ECO after $passes passes" : "ECO pass $pass, before" }]
+  dict set figures $mode [prd_route_figures "$label, $mode"]
+  prd_eco_electrical nets loads
+}
+set electrical [dict size $nets]
+if { $pass == 1 } {
+  set file [open $results/5_eco_before.txt w]
+  puts $file $figures
+  close $file
+}
+
+# after the last pass: figures against the base, then fill
+if { $pass > $passes } {
+  set file [open $results/5_eco_before.txt]
+  set first [read $file]
+  close $file
+  foreach mode {shift func} {
+    foreach key {setup hold tns slew cap} {
+      utl::info FLW 988 [format "ECO %s %s: %s before, %s after" $mode $key \
+        [dict get $first $mode $key] [dict get $figures $mode $key]]
+    }
+  }
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $base [$inst getName]] && [regexp {^hold[0-9]+$} [$inst getName]] } {
+      lappend hold_buffers $inst
+    }
+  }
+  utl::info FLW 989 "ECO: [llength $hold_buffers] hold buffers added, at [prd_eco_sites $hold_buffers]"
+  foreach {corner spef} $view {
+    file delete $spef
+  }
+  prd_eco_changes $base "ECO against the base"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $results/6_1_fill.odb
+  exit
+}
+
+set passed 1
+foreach mode {shift func} {
+  dict with figures $mode {
+    if { $setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 } {
+      set passed 0
+    }
+  }
+}
+if { $passed && $electrical == 0 && [dict size $loads] == 0 } {
+  utl::info FLW 986 "ECO: the extracted view passes before pass $pass"
+  foreach {corner spef} $view {
+    file delete $spef
+  }
+  write_db $results/5_eco_$pass.odb
+  exit
+}
+
+global_route -start_incremental
+
+# Setup by sizing and pin swaps first, on the view as extracted: they leave
+# the wires as they are, so the view still holds after them.
+if { [catch { repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+                -skip_gate_cloning } message] } {
+  utl::warn FLW 987 "ECO pass $pass: setup repair stopped: $message"
+}
+# output slew above which a driver on a failing path gets a buffer, ns
+prd_eco_slow_drivers nets 0.5
+
+# Slew, capacitance and the rest of setup by buffers, as the flow's ECO stage
+# (flow/eco.tcl) repairs them: a buffer at the driver of every net with a
+# miss and of every slow driver on a failing path, so that the driver sees a
+# short wire and the buffer drives the long route, and a buffer beside each
+# input pin with a miss of its own on a net whose driver has none.
+# repair_design and repair_timing with buffering, tried first on run 16's
+# database, took setup from -1.058 to -0.488 ns and left 51 slew and 15
+# capacitance pins after routing, because the buffered long nets came back
+# with new detours round the macros.
+set eco_cell sg13g2_buf_4
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set count 0
+dict for {net_name reason} $nets {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "NULL" } {
+    utl::warn FLW 992 "ECO: $net_name ($reason) has no cell driver and stays as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_cell -net $net_name -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name prd_kit_eco_${pass}_$count -net_name prd_kit_eco_net_${pass}_$count
+  utl::report "  ECO buffer on $net_name, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName] ($reason)"
+  incr count
+}
+set at_loads 0
+dict for {pin_name net_name} $loads {
+  if { [dict exists $nets $net_name] } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_cell -load_pins [list [sta::find_pin $pin_name]] \
+    -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name prd_kit_eco_${pass}_$count -net_name prd_kit_eco_net_${pass}_$count
+  utl::report "  ECO buffer at $pin_name, on $net_name"
+  incr count
+  incr at_loads
+}
+utl::info FLW 993 [format "ECO pass %d: %d buffers, on %d nets with a slew or capacitance miss, %d slow drivers of failing paths and %d input pins" \
+  $pass $count $electrical [expr { [dict size $nets] - $electrical }] $at_loads]
+
+# hold in both modes, with the cells that remain
+foreach mode {func shift} {
+  prd_route_mode $mode $view
+  if { [catch { repair_timing -hold -hold_margin 0.05 } message] } {
+    utl::warn FLW 987 "ECO pass $pass: hold repair in $mode stopped: $message"
+    break
+  }
+}
+foreach {corner spef} $view {
+  file delete $spef
+}
+
+# Cells that the pass left as they were are locked, so that legalization
+# moves only new, resized and swapped cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+prd_eco_changes $base "ECO pass $pass, legalized"
+
+prd_route_again $before "ECO pass $pass"
+write_db $results/5_eco_$pass.odb

@@ -1,0 +1,106 @@
+# hand-off views for the payload top, from the ECO database
+VIEWS_DB_DIR ?= $(ECO_RESULTS)
+VIEWS_BASE_DIR ?= $(FLOW_RESULTS)
+VIEWS_OUT ?= $(PRD_ROOT)/build/views
+VIEWS_WORK = $(VIEWS_OUT)/work
+VIEWS_ODB = $(VIEWS_DB_DIR)/6_final.odb
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit
+
+# updated stdcell Liberty from the kit update, then the SRAM views that
+# flow/config.mk names (the update leaves the macros as they are)
+VIEWS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEWS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEWS_LIB_slow ?= $(call eco_view,["platform"]["lib"]["slow_1p08V_125C"]) \
+	$(foreach macro,$(VIEWS_MACROS),$(VIEWS_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+VIEWS_LIB_typ ?= $(call eco_view,["platform"]["lib"]["typ_1p20V_25C"]) \
+	$(foreach macro,$(VIEWS_MACROS),$(VIEWS_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
+VIEWS_LIB_fast ?= $(call eco_view,["platform"]["lib"]["fast_1p32V_m40C"]) \
+	$(foreach macro,$(VIEWS_MACROS),$(VIEWS_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+
+# sign-off's RC corners of the nominal rules: capacitance times 1.12 at slow
+# and 0.88 at fast
+VIEWS_RC_slow = 1.12
+VIEWS_RC_fast = 0.88
+
+VIEWS_CORNERS = slow typ fast
+VIEWS_MODES = func shift
+VIEWS_FILES = prd_base.gds prd_eco.gds prd.lef prd.v prd_pg.v $(foreach corner,$(VIEWS_CORNERS),prd_$(corner).lib prd_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),prd_$(mode).sdc)
+
+.PHONY: views views-selftest
+
+views: $(VIEWS_OUT)/manifest.json
+
+# a session's log is kept, and shown when it fails
+views_run = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(2).log; exit 1; }
+
+$(VIEWS_OUT)/prd_base.gds: $(VIEWS_BASE_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_OUT)/prd_eco.gds: $(VIEWS_DB_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_WORK)
+	cp $< $@
+
+# abstract, netlists and the figures that the check compares them with
+$(VIEWS_OUT)/prd.lef $(VIEWS_OUT)/prd.v $(VIEWS_OUT)/prd_pg.v $(VIEWS_WORK)/facts.json &: $(VIEWS_ODB) eco/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_run,VIEWS_STEP=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	  $(VIEWS_OPENROAD) eco/views.tcl,abstract)
+
+# one extraction with the updated rules gives the typical view
+$(VIEWS_OUT)/prd_typ.spef: $(VIEWS_ODB) $(ECO_MANIFEST) flow/extract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	test -f $(call eco_view,["platform"]["rcx_rules"])
+	$(call views_run,EXTRACT_ODB=$(VIEWS_ODB) EXTRACT_SPEF=$@ RCX_RULES=$(call eco_view,["platform"]["rcx_rules"]) \
+	  $(VIEWS_OPENROAD) flow/extract.tcl,extract)
+
+$(VIEWS_OUT)/prd_slow.spef $(VIEWS_OUT)/prd_fast.spef: $(VIEWS_OUT)/prd_%.spef: $(VIEWS_OUT)/prd_typ.spef flow/scale_spef.py
+	$(PYTHON) flow/scale_spef.py $< $(VIEWS_RC_$*) $@
+
+# one corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output
+$(VIEWS_OUT)/prd_%.lib: $(VIEWS_ODB) $(VIEWS_OUT)/prd_%.spef $(ECO_MANIFEST) eco/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_run,VIEWS_STEP=model VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_CORNER=$* VIEWS_LIBERTY="$(VIEWS_LIB_$*)" VIEWS_SPEF=$(VIEWS_OUT)/prd_$*.spef VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/func_model_$*.sdc VIEWS_LIB=$@ $(VIEWS_OPENROAD) eco/views.tcl,model_$*)
+
+# each mode's constraints as sign-off reads them, written out on this netlist
+$(VIEWS_OUT)/prd_%.sdc: $(VIEWS_ODB) $(VIEWS_OUT)/prd_slow.spef $(VIEWS_OUT)/prd_fast.spef $(ECO_MANIFEST) eco/views.tcl \
+	  constraints/%.sdc
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_run,VIEWS_STEP=sdc VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_LIBERTY_SLOW="$(VIEWS_LIB_slow)" VIEWS_LIBERTY_FAST="$(VIEWS_LIB_fast)" \
+	  VIEWS_SPEF_SLOW=$(VIEWS_OUT)/prd_slow.spef VIEWS_SPEF_FAST=$(VIEWS_OUT)/prd_fast.spef \
+	  VIEWS_SDC=constraints/$*.sdc VIEWS_MODE_SDC=$@ $(VIEWS_OPENROAD) eco/views.tcl,sdc_$*)
+
+# every view checked against the database, then listed
+$(VIEWS_OUT)/manifest.json: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)) $(VIEWS_WORK)/facts.json eco/views_check.py
+	$(PYTHON) eco/views_check.py --views $(VIEWS_OUT) --facts $(VIEWS_WORK)/facts.json \
+	  --base-gds $(VIEWS_BASE_DIR)/6_final.gds --eco-gds $(VIEWS_DB_DIR)/6_final.gds --manifest $@
+
+# The bad views lack the VSS pin, obstruct TopMetal2, give the fast model the
+# slow clock-to-output and drop a net from the fast SPEF. A second run has
+# no figures of the database to check against.
+views-selftest:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(CHECK_LOGS)/views_bad_manifest.json
+	@if $(PYTHON) eco/views_check.py --views tests/cases/views_bad --facts tests/cases/views_bad/facts.json \
+	  --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
+	  --manifest $(CHECK_LOGS)/views_bad_manifest.json > $(CHECK_LOGS)/views_selftest.log 2>&1; then \
+	  echo "views_check passed the bad views"; exit 1; \
+	fi
+	@for fault in "lef: 1 ports have no pin, first VSS" "lef: 1 supply pins" "lef: obstructions on .*TopMetal2" \
+	  "lib: m_axis_tvalid clock-to-output is not fastest" "spef fast: 2 nets"; do \
+	  grep "^FAIL $$fault" $(CHECK_LOGS)/views_selftest.log || { echo "no failure for $$fault"; exit 1; }; \
+	done
+	@test ! -e $(CHECK_LOGS)/views_bad_manifest.json || { echo "views_check wrote a manifest for the bad views"; exit 1; }
+	@if $(PYTHON) eco/views_check.py --views tests/cases/views_bad --facts tests/cases/views_bad/missing.json \
+	  --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
+	  --manifest $(CHECK_LOGS)/views_bad_manifest.json > $(CHECK_LOGS)/views_selftest_inputs.log 2>&1; then \
+	  echo "views_check passed without its inputs"; exit 1; \
+	fi
+	@grep "^FAIL views: can't run" $(CHECK_LOGS)/views_selftest_inputs.log
+	@echo "views_check failed the bad views on every planted fault"
