@@ -31,3 +31,8 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 26,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.295,0.00,0.032,,0,,60.5,55854,1027362,55,271,,2.485,0.515,271,0.43,
 27,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.352,0.00,0.076,,0,,60.6,55881,1028329,55,276,,2.469,0.499,276,0.44,
 23,final_7.rst,6_final,0.017,0.00,0.213,0.060,0,0,60.8,56495,1036068,55,894,,2.372,0.719,894,1.41,5595
+29,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.511,0.00,-0.357,,0,,57.4,55225,928793,55,245,,2.443,1.019,245,,
+30,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.571,0.00,0.049,,0,,57.9,55116,942784,55,249,,2.317,0.892,249,,
+31,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.530,0.00,0.049,,0,,58.5,55271,961948,55,237,,2.320,0.512,237,,
+32,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.513,0.00,0.040,,0,,57.6,54148,935568,55,213,,2.201,0.490,213,,
+33,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.529,0.00,0.046,,0,,57.9,54461,943454,55,223,,2.201,0.440,223,,
