@@ -841,8 +841,10 @@ Clock tree
 ----------
 
 Each clock gate of the RTL is split into copies of at most eight registers
-each, within 250 um, and each copy stands at the centre of its registers
-(flow/clock_gates.tcl). The tree builder builds the tree of each clock port
+each, within 250 um and never with registers on both sides of a macro, and
+each copy stands at the centre of its registers (flow/clock_gates.tcl). A
+register across lane 1's accumulator from its gate read 203 ps of clock
+slew at typical in run 34, because its wire went round the macro. The tree builder builds the tree of each clock port
 to the gates' clock pins and the ungated registers only (``-clk_nets``), and
 each gate drives its registers through one sg13g2_buf_8 beside it. Built
 through the gates as well, the tree put a root buffer and two levels of

@@ -16,6 +16,26 @@ proc location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# A cluster may not have sinks on both sides of a macro: the wire between
+# them goes round it, and in run 34 one register across lane 1's accumulator
+# from its gate read 203 ps of clock slew at typical (150 ps allowed).
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc across_macro { x0 y0 x1 y1 } {
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if { $x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # halves along the wider side until each part holds at most the cluster size
 # and spans at most PRD_GATE_CLUSTER_SPAN um on either side. Without the span
 # limit a gate's last cluster could take registers far apart: run 10 had one
@@ -32,7 +52,12 @@ proc bisect { sinks size } {
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set span [expr { round($::env(PRD_GATE_CLUSTER_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]) }]
-  if { [llength $sinks] <= $size && ($width <= $span && $height <= $span || [llength $sinks] == 1) } {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if { [llength $sinks] <= $size && ($width <= $span && $height <= $span && ![across_macro $x0 $y0 $x1 $y1] ||
+                                     [llength $sinks] == 1) } {
     return [list $sinks]
   }
   set axis [expr { $width >= $height ? 0 : 1 }]

@@ -181,8 +181,10 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
     }
   }
 
-  # stitch again: each SCD onto the previous flop's Q net
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Stitch again: each SCD onto the previous flop's Q net. The first flop
+  # takes the net of the old first flop's SCD, which is the port buffer's
+  # output; the port's own net left the buffer unloaded (run 34).
+  set previous [[[lindex $flops 0] findITerm SCD] getNet]
   foreach inst $order {
     set scd [$inst findITerm SCD]
     if { [$scd getNet] != $previous } {
