@@ -112,14 +112,18 @@ Every pass then takes these steps:
    repair reads it (flow/route_view.tcl). If setup, hold, slew and
    capacitance pass in both, with slew and capacitance at least 1% under
    their limits, the pass writes the database unchanged.
+#. The drivers with more than 0.5 ns of output slew on the worst path to
+   each failing endpoint are read on the extracted view. Once cells are
+   resized, their nets carry placement estimates, which read shorter than
+   the routed wires.
 #. Setup is repaired to 0.05 ns in func by sizing and pin swaps alone. They
    leave the wires as they are, so the extracted view still holds after
    them.
 #. Slew, capacitance and the rest of setup are repaired by buffers, as the
    flow's ECO stage repairs them (Patchouli-PRD plan, ECO after routing). An
    sg13g2_buf_4 is put at the driver of every net whose slew or capacitance
-   is within 1% of its limit in either mode and of every driver with more
-   than 0.5 ns of output slew on the worst path to a failing endpoint, and
+   is within 1% of its limit in either mode and of every slow driver found
+   before the sizing, and
    beside every input pin with such a miss of its own on a net whose driver
    has none.
 #. Hold is repaired to 0.05 ns in func and then in shift, with the cells that

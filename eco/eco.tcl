@@ -298,6 +298,14 @@ if { $passed && $electrical == 0 && [dict size $loads] == 0 } {
   exit
 }
 
+# Slow drivers on failing paths are read on the view as extracted. After the
+# sizing below the resized cells' nets carry placement estimates, which read
+# shorter than the routed wires: on run 34's database the first pass found
+# no failing path after sizing, and the next extraction read -0.145 ns on
+# paths through an sg13g2_a221oi_1 with 1.245 ns of slew.
+# output slew above which a driver on a failing path gets a buffer, ns
+prd_eco_slow_drivers nets 0.5
+
 global_route -start_incremental
 
 # Setup by sizing and pin swaps first, on the view as extracted: they leave
@@ -306,8 +314,6 @@ if { [catch { repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buff
                 -skip_gate_cloning } message] } {
   utl::warn FLW 987 "ECO pass $pass: setup repair stopped: $message"
 }
-# output slew above which a driver on a failing path gets a buffer, ns
-prd_eco_slow_drivers nets 0.5
 
 # Slew, capacitance and the rest of setup by buffers, as the flow's ECO stage
 # (flow/eco.tcl) repairs them: a buffer at the driver of every net with a
