@@ -7,7 +7,7 @@ ECO_PASSES ?= 4
 ECO_INPUTS = eco/eco.tcl flow/route_view.tcl flow/extract.tcl flow/scale_spef.py flow/prd.sdc constraints/func.sdc \
 	constraints/shift.sdc
 
-.PHONY: eco eco-checks eco-checks-selftest
+.PHONY: eco eco-checks eco-checks-selftest eco-image
 
 # one entry of the kit update's manifest, read when a recipe runs
 eco_view = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))$(1))' $(ECO_MANIFEST))
@@ -22,7 +22,14 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
 	GDS_FILES='$(call eco_view,["platform"]["gds"]) $$(ADDITIONAL_GDS)' \
 	LAYER_PARASITICS_FILE=$(call eco_view,["project"]["layer_rc"]) RCX_RULES=$(call eco_view,["platform"]["rcx_rules"])
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
+
+# The synthesized netlist with the same swaps, for the ECO's sign-off: the
+# updated Liberty has no model of the cells that synthesis used (12 delay
+# gates as buffers and 55 sg13g2_mux2_1 in run 34's netlist).
+$(ECO_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/1_2_yosys.v $(ECO_MANIFEST) eco/swap_netlist.py
+	@mkdir -p $(ECO_RESULTS)
+	$(PYTHON) eco/swap_netlist.py $< $@ --manifest $(ECO_MANIFEST)
 
 # swaps, repair and routing again, one openroad session a pass, then a
 # session that measures the result and fills it
@@ -70,3 +77,9 @@ eco-checks-selftest: $(ECO_RESULTS)/6_final.odb
 	  grep "^FAIL $$check: can't run" $(CHECK_LOGS)/eco_selftest_inputs.log || { echo "no $$check failure without its inputs"; exit 1; }; \
 	done
 	@echo "eco checks failed both bad cases on every check"
+
+# picture of the ECO's final layout for the run record
+eco-image: $(ECO_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_image.py -rd layout=$(ECO_RESULTS)/6_final.def -rd out=runs/eco.png \
+	  -rd lefs="$(call eco_view,["platform"]["tech_lef"]) $(call eco_view,["platform"]["cell_lef"]) \
+	  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef)"

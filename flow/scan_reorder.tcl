@@ -51,8 +51,14 @@ proc scan_distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
+# The inverter of a falling-edge flop may sit ahead of its balancing buffers
+# (useful_skew.tcl). Without tracing through them, two chains of run 34 had a
+# falling-edge flop after rising-edge ones.
 proc scan_falling { inst } {
   set driver [scan_driver [[$inst findITerm CLK] getNet]]
+  while { $driver != "NULL" && [regexp {^prd_skew_} [[$driver getInst] getName]] } {
+    set driver [scan_driver [[[$driver getInst] findITerm A] getNet]]
+  }
   return [expr { $driver != "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] }]
 }
 

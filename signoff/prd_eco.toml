@@ -6,7 +6,7 @@ flow = "build/flow"
 kit = "build/kit_update"
 
 [files]
-synth = "$flow/results/ihp-sg13g2/prd/base/1_2_yosys.v"
+synth = "$flow/results/ihp-sg13g2/prd/eco/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/prd/eco/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/prd/eco/6_final.gds"
 
