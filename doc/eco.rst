@@ -239,8 +239,11 @@ signoff/prd_eco.toml includes the specification's limits and holds the same
 modes, macros, inserted scan, allowed structures and crossings as
 signoff/prd.toml. Its ``[[corner]]`` entries name the updated Liberty and the
 updated OpenRCX rules of the kit at each corner, and ``[platform]`` names the
-updated LEF, GDS and CDL. Sign-off reads the synthesized netlist of the base,
-because the ECO changes no function.
+updated LEF, GDS and CDL. Sign-off reads the synthesized netlist of the base
+with the same swaps as the database (``build/flow/results/ihp-sg13g2/prd/eco/1_2_yosys.v``,
+written by eco/swap_netlist.py), because the ECO changes no function and the
+updated Liberty has no model of the delay gates and sg13g2_mux2_1 cells that
+synthesis used (12 and 55 in run 34's netlist).
 
 The ``[frozen]`` table keeps the outline, the pin shapes and their order, the
 ports, the logic and the clock tree. Placement and the netlist are left out,
