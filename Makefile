@@ -223,7 +223,7 @@ signoff:
 	$(MAKE) -k check-floorplan checks fourstate || status=1; \
 	$(MAKE) eco || exit 1; \
 	signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks checks CHECK_VARIANT=eco || status=1; \
+	$(MAKE) -k eco-checks eco-checks-selftest checks CHECK_VARIANT=eco || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

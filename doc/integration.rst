@@ -13,9 +13,11 @@ delivered as well, for reference.
 Figures marked "run 23" were measured on views written by ``make views``
 from run 23's base database, with the updated Liberty and extraction rules.
 That database still holds the delay gates and sg13g2_mux2_1 cells that the
-ECO replaces, so those instances were timed with the installed Liberty. The
-release figures come from the views of the release run's ECO database, which
-has not been built yet.
+ECO replaces, so those instances were timed with the installed Liberty.
+``make views`` has since run on the ECO database of ECO 2 (the kit update on
+run 34's base), where every check of eco/views_check.py passed; figures
+marked "ECO 2" come from those views. The release figures come from the
+views of the release run's ECO database, which has not been built yet.
 
 Views
 =====
@@ -92,7 +94,10 @@ leaves them unchanged.
 The layout is extracted once with the updated OpenRCX rules, which are
 nominal, and the slow and fast views scale every capacitance as sign-off
 does. On run 23 the typical extraction holds 56,576 nets and 584.4 pF,
-exactly 1.08 times the base run's own extraction.
+exactly 1.08 times the base run's own extraction. On ECO 2 it holds 55,058
+nets and 604.5 pF (677.0 pF slow, 531.9 pF fast), and ``m_axis_tvalid``
+leaves 1.986 ns (slow), 1.290 ns (typical) and 0.902 ns (fast) after
+core_clk.
 
 Pins
 ====

@@ -8,10 +8,10 @@
 # driver, so that the driver sees a short wire and one input and the buffer
 # drives the long route. An input pin with a miss of its own on a net whose
 # driver has none (a macro address pin, whose limit is 0.595 ns) gets a
-# buffer beside it instead. Sizing was tried here as well: on run 14 it moved
-# cells up to 28 um, 321 nets were routed again and setup went from -0.353
-# to -0.449 ns, so cells are not resized. Hold is repaired last in both
-# modes. One pass on run 14 took setup from -0.353 to -0.135 ns, and its new
+# buffer beside it instead. Cells are also resized, with every other cell
+# locked while the changed ones are legalized: without the locks, sizing on
+# run 14 moved cells up to 28 um, 321 nets were routed again and setup went
+# from -0.353 to -0.449 ns. Hold is repaired last in both modes. One pass on run 14 took setup from -0.353 to -0.135 ns, and its new
 # routes make new slow drivers, so a second pass follows.
 
 source $::env(FLOW_DIR)/route_view.tcl
@@ -21,18 +21,27 @@ set eco_cell sg13g2_buf_4
 set eco_slew [expr { [info exists ::env(PRD_ECO_SLEW)] ? $::env(PRD_ECO_SLEW) : 0.5 }]
 set block [ord::get_db_block]
 
-# nets with a slew or capacitance miss in the loaded mode, and input pins
-# with a miss of their own (macro inputs have tighter limits)
+# Nets with a slew or capacitance within 1% of its limit in the loaded mode,
+# and input pins with such a miss of their own (macro inputs have tighter
+# limits). The worst pins are read with their slack, because
+# report_check_types -violators leaves out pins over their limit by less than
+# OpenSTA's tolerance: a tone macro's A_DOUT[1] at 64.35 fF against 64 fF,
+# which sign-off counts (run 16's database).
 proc prd_eco_electrical { nets_name loads_name } {
   upvar $nets_name nets
   upvar $loads_name loads
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits -digits 4
+  }
   foreach line [split $report "\n"] {
-    if { ![string match "*VIOLATED*" $line] } {
+    if { ![regexp {\((MET|VIOLATED)\)$} $line] } {
       continue
     }
-    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name] } {
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slack] } {
       utl::error FLW 975 "ECO: unparsed line of the electrical report: $line"
+    }
+    if { $slack >= 0.01 * $limit } {
+      continue
     }
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
@@ -98,6 +107,14 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   set before [prd_route_cells]
   global_route -start_incremental
 
+  # Setup by sizing and pin swaps, as the kit-update ECO repairs it. Buffers
+  # alone left run 35 at -0.114 ns after two passes (-0.106 before the
+  # second), on paths with no driver over the slew bound.
+  if { [catch { repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+                  -skip_gate_cloning } message] } {
+    utl::warn FLW 979 "ECO pass $pass: setup repair stopped: $message"
+  }
+
   # a buffer at the driver of every chosen net
   set count 0
   dict for {net_name reason} $nets {
@@ -145,8 +162,22 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
       break
     }
   }
+  # Cells that the pass left as they were are locked, so that legalization
+  # moves only new and resized cells.
   prd_route_mode func $view
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+         [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
   prd_route_again $before "ECO pass $pass"
   foreach {corner spef} $view {

@@ -12,12 +12,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # passes of the ECO stage (flow/eco.tcl), which follows the route repair in
-# the detailed routing session: a buffer at the driver of each net with a slew
-# or capacitance miss and of each slow driver on a failing path, then routing
-# again. It ran once in a session of its own (run 17), where detailed routing
-# reads the trunk's double-width wires back at the default width and left
-# trunk nets open.
-export PRD_ECO_PASSES = 2
+# the detailed routing session: sizing, a buffer at the driver of each net
+# with a slew or capacitance miss and of each slow driver on a failing path,
+# then routing again. The pass ends the stage early once the extracted view
+# passes. Two passes left run 35 at -0.114 ns. It ran once in a session of its
+# own (run 17), where detailed routing reads the trunk's double-width wires
+# back at the default width and left trunk nets open.
+export PRD_ECO_PASSES = 4
 
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

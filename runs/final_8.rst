@@ -84,3 +84,5 @@ Three causes, each found in the scripts of the flow after the tree:
    Power (mW)                  130.6         110.3
    Hold buffers                894           412
    ==========================  ============  ============
+
+runs/final.png is run 34's final layout (``make final-image``).
