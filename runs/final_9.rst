@@ -45,8 +45,7 @@ Run 36: run 35's global route with the new ECO stage
 
 Run 36 took run 35's database at global route through detailed routing, the
 route repair and the flow's ECO stage of the working tree (sizing with the
-other cells locked, the 1% margin, four passes), at eight threads. It was
-stopped at landing after its first ECO pass::
+other cells locked, the 1% margin, four passes), at eight threads::
 
     [INFO FLW-0971] ECO pass 1, before, func: setup -0.297, hold 0.075, tns -4.59, slew 0, cap 3
     [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
@@ -55,6 +54,17 @@ stopped at landing after its first ECO pass::
 
 The margin took the capacitance misses to none, but the sizing changed only
 three cells and setup after one pass (-0.121 ns) is no better than run 35's
-(-0.106 ns). Passes 2 to 4 did not run, so the setup of the base remains
-open. The worst paths are the selector's beam_q to cand_load comparisons,
-long chains of drive-1 cells in the selector band.
+(-0.106 ns). The second pass resized one cell and added one buffer, so the
+run was stopped as not converging, and the setup of the base remains open.
+
+Run 35's worst path at sign-off shows the cause: a buffer tree of
+sg13g2_buf_2 from one selector register, then drive-1 gates on wires of 20
+to 54 fF::
+
+     2   53.7893    1.1083    1.0240    4.7155 ^ _149276_/Y (sg13g2_a221oi_1)
+     1   31.3922    0.4718    0.5746    6.2639 v _149378_/Y (sg13g2_nand3_1)
+     1   34.7799    0.6779    0.7635    7.5650 v _149405_/Y (sg13g2_nand4_1)
+
+These are the selector's comparisons from beam_q to cand_load, which sizing
+and buffering after routing reach only a few at a time. They need driver
+sizes chosen for their wires before routing.

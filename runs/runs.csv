@@ -38,4 +38,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 33,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.529,0.00,0.046,,0,,57.9,54461,943454,55,223,,2.201,0.440,223,,
 34,final_8.rst,6_final,0.024,0.00,0.310,0.061,0,0,58.0,54722,947015,55,412,,1.874,0.513,412,0.71,5040
 35,final_9.rst,6_final,-0.114,-0.84,,0.052,0,,57.7,54246,937303,55,307,,1.729,0.449,307,0.53,
-36,final_9.rst,5_2_route ECO pass 1 (8 threads; run 35's global route),-0.121,-0.94,,,0,,,,,,,,,,,,
+36,final_9.rst,5_2_route ECO pass 2 of 4 (8 threads; run 35's global route; stopped),-0.121,-0.94,,,0,,,,,,,,,,,,
