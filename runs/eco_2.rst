@@ -88,8 +88,8 @@ misses (runs/final_8.rst), which run 35's base no longer has. size, equiv
 and gatesim read the base's synthesized netlist, whose 12 delay gates and
 55 sg13g2_mux2_1 the updated Liberty does not model; with the netlist
 swapped by eco/swap_netlist.py (commit ddaa0cf) ``--only size`` and
-``--only equiv`` pass; ``--only gatesim`` on it was started and not run to
-the end before landing. record has no row for prd_eco yet.
+``--only equiv`` pass, and ``--only gatesim`` passes 24 of 24 items. record
+has no row for prd_eco yet.
 
 The project's checks on the ECO database (``make checks CHECK_VARIANT=eco``)::
 
