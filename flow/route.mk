@@ -6,6 +6,21 @@ export SKIP_REPORT_METRICS = 1
 # global route
 # layer adjustments stand in flow/fastroute.tcl; antennas are repaired after it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# drivers sized for their wires on the global-route view (flow/grt_sizing.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_sizing.tcl
+# paths within this slack of failing, ns: run 35 lost 0.40 ns on its worst
+# endpoints from the global-route estimate to the extracted view, run 37
+# 0.30 ns and a run with one pass of this sizing 0.36 ns, and the bound
+# takes in the paths that such a loss would make fail
+export PRD_GRT_SIZE_SLACK = 0.8
+# load above which a drive-1 gate gets its drive-2 twin or a buffer, fF
+export PRD_GRT_SIZE_GATE_CAP = 16
+# load per unit of drive above which a buffer goes up a size, fF
+export PRD_GRT_SIZE_BUF_CAP = 12
+# passes of sizing and global routing again; on run 37's global route the
+# estimate read +0.144, +0.209 and +0.209 ns after passes 1 to 3, where the
+# worst path had become a tone macro's read to its register
+export PRD_GRT_SIZE_PASSES = 3
 
 # detailed route, ECO and fill
 # Plain fill only, since the kit's decap cells break M1.b beside some cells.
