@@ -887,6 +887,40 @@ buffers afterwards: in run 23, with 50 ps, the branches came out up to
 this bound, reached 0.703 ns of skew at slow after routing). Hold at the
 moved registers is left to the repair that follows.
 
+Drivers sized for their wires at global route
+---------------------------------------------
+
+Repair at global route (ORFS's repair_timing with a 0.3 ns margin) stalls
+on paths whose drivers have no larger size: most of the kit's complex gates
+(a221oi, a22oi, nand3, nand4, o21ai, xor2, xnor2) come in drive 1 only, and
+the fanout trees that repair_design builds are chains of sg13g2_buf_2. On
+run 37's global route it stopped at -0.583 ns after 455 moves, with
+sg13g2_xnor2_1 gates driving 130 to 156 fF and sg13g2_buf_2 fanout buffers
+230 to 280 fF on paths within 0.8 ns of failing, and detailed routing then
+began its repair at -0.878 ns on the extracted view. Sizing after routing
+reaches such drivers only a few at a time (runs 35 and 36).
+
+flow/grt_sizing.tcl (POST_GLOBAL_ROUTE_TCL) therefore sizes every driver on
+a path within PRD_GRT_SIZE_SLACK (0.8 ns) of failing on the global-route
+view before any wire is drawn: a buffer or inverter goes up a size while its
+load is above 12 fF per unit of drive, a drive-1 gate above 16 fF takes its
+drive-2 twin where the kit has one and otherwise gets an sg13g2_buf_4 at its
+output pin, so that it drives one input over a short wire. Flip-flops, clock
+gates and the clock tree are left alone. The changed cells are legalized,
+their nets routed again globally, and the pass repeats, three times at
+most. The bound covers the loss from the global-route estimate to the
+extracted view measured on runs 35 and 37 (0.30 to 0.40 ns) with margin,
+so that paths which that loss would make fail are sized too.
+
+Runs 39 and 40 took run 37's global route through the sizing and detailed
+routing. Run 39, one pass within 0.5 ns, took the estimate to +0.150 ns (39
+cells resized, 27 buffers) and began the route repair at -0.206 ns. Run 40,
+with the settings above, read +0.144, +0.209 and +0.209 ns over the three
+passes (104, 27 and 10 cells resized; 51, 8 and 5 buffers), began the route
+repair at +0.095 ns and the flow's ECO at +0.061 ns. The worst path left at
+global route is a tone macro's read (6.84 ns clock-to-output at slow) to its
+read-data register.
+
 ECO after routing
 -----------------
 
