@@ -10,14 +10,12 @@ and no sg13g2_mux2_1, and its wires carry 8% more capacitance
 (Patchouli-PRD preamble detector: ECO, Kit update). The base layout is
 delivered as well, for reference.
 
-Figures marked "run 23" were measured on views written by ``make views``
-from run 23's base database, with the updated Liberty and extraction rules.
-That database still holds the delay gates and sg13g2_mux2_1 cells that the
-ECO replaces, so those instances were timed with the installed Liberty.
-``make views`` has since run on the ECO database of ECO 2 (the kit update on
-run 34's base), where every check of eco/views_check.py passed; figures
-marked "ECO 2" come from those views. The release figures come from the
-views of the release run's ECO database, which has not been built yet.
+Figures marked "ECO 3" were measured on views written by ``make views``
+from the ECO database of ECO 3, the kit update on run 38's base, whose base
+database is identical to run 41's (runs/eco_3.rst); every check of
+eco/views_check.py passed on them. Figures marked "run 23" were measured on
+views of run 23's base database, an earlier layout of the same outline and
+pins, with the updated Liberty and extraction rules.
 
 Views
 =====
@@ -94,9 +92,9 @@ leaves them unchanged.
 The layout is extracted once with the updated OpenRCX rules, which are
 nominal, and the slow and fast views scale every capacitance as sign-off
 does. On run 23 the typical extraction holds 56,576 nets and 584.4 pF,
-exactly 1.08 times the base run's own extraction. On ECO 2 it holds 55,058
-nets and 604.5 pF (677.0 pF slow, 531.9 pF fast), and ``m_axis_tvalid``
-leaves 1.986 ns (slow), 1.290 ns (typical) and 0.902 ns (fast) after
+exactly 1.08 times the base run's own extraction. On ECO 3 it holds 54,453
+nets and 600.0 pF (672.0 pF slow, 528.0 pF fast), and ``m_axis_tvalid``
+leaves 1.913 ns (slow), 1.246 ns (typical) and 0.872 ns (fast) after
 core_clk.
 
 Pins
@@ -191,7 +189,7 @@ builder reads to balance its sinks against the block. Its clock-to-output
 arcs and input checks count from the clock pins, so they already hold the
 block's insertion delay.
 
-.. list-table:: Timing model of run 23 (ns, report outputs at 20 fF)
+.. list-table:: Timing model of ECO 3 (ns, outputs at 20 fF; eco/model_table.py)
    :header-rows: 1
 
    * - Figure
@@ -199,29 +197,29 @@ block's insertion delay.
      - typ
      - fast
    * - core_clk insertion delay, earliest to latest sink
-     - 1.51 to 2.28
-     - 1.00 to 1.54
-     - 0.71 to 1.10
+     - 1.16 to 1.66
+     - 0.78 to 1.12
+     - 0.55 to 0.81
    * - fe_clk insertion delay, earliest to latest sink
-     - 0.92 to 1.69
-     - 0.62 to 1.15
-     - 0.44 to 0.82
+     - 0.76 to 1.33
+     - 0.51 to 0.91
+     - 0.36 to 0.64
    * - Report outputs, clock-to-output from core_clk
-     - 2.09 to 3.80
-     - 1.35 to 2.33
-     - 0.94 to 1.50
+     - 1.75 to 3.51
+     - 1.15 to 2.16
+     - 0.81 to 1.38
    * - ``m_axis_tready`` setup and hold against core_clk
-     - 1.88, 1.14
-     - 1.02, 0.71
-     - 0.56, 0.51
+     - 2.14, 0.76
+     - 1.15, 0.49
+     - 0.64, 0.35
    * - ``s_axis_tready``, clock-to-output from fe_clk
-     - 3.38 to 3.49
-     - 2.14 to 2.19
-     - 1.43 to 1.48
+     - 2.71 to 2.76
+     - 1.73 to 1.75
+     - 1.17 to 1.19
    * - Ingress inputs, worst setup and hold against fe_clk
-     - 4.45, 0.00
-     - 2.58, 0.04
-     - 1.55, 0.05
+     - 2.90, 0.39
+     - 1.64, 0.27
+     - 0.96, 0.21
 
 Resets
 ======
@@ -265,7 +263,7 @@ Scan
 The block has full scan in eight chains of sg13g2_sdfrbp_1. Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core_clk
 registers and chain 7 holds the fe_clk registers (Patchouli-PRD preamble detector:
-plan, Scan and test). Run 23 holds 6,835 scan flops. The tester shifts at
+plan, Scan and test). The block holds 6,835 scan flops (ECO 3). The tester shifts at
 25 MHz with ``test_mode`` held at 1 and ``scan_en`` high, and drives one
 shift clock into both clock ports. ``scan_en`` also stops the SRAM enables
 and holds the clock gates open.

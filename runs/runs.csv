@@ -26,11 +26,11 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 20,grt_1.rst,3_1_place_gp_skip_io (stopped: GPL-0305 with lane fences),,,,,,,,,,,,,,,,,
 21,grt_1.rst,5_1_grt (4 threads),0.308,0.00,0.019,,0,,60.7,56137,1032259,55,680,,2.467,0.623,680,1.08,
 22,grt_1.rst,5_1_grt (4 threads),0.384,0.00,-0.005,,0,,60.7,56183,1031987,55,714,,2.449,0.579,714,1.13,
+23,final_7.rst,6_final,0.017,0.00,0.213,0.060,0,0,60.8,56495,1036068,55,894,,2.372,0.719,894,1.41,5595
 24,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.408,0.00,0.012,,0,,60.5,55928,1028090,55,273,,2.495,0.582,274,0.44,
 25,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.327,0.00,0.030,,0,,60.6,55881,1028279,55,278,,2.477,0.571,278,0.44,
 26,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.295,0.00,0.032,,0,,60.5,55854,1027362,55,271,,2.485,0.515,271,0.43,
 27,grt_1.rst,5_1_grt (4 threads; run 23's placement),0.352,0.00,0.076,,0,,60.6,55881,1028329,55,276,,2.469,0.499,276,0.44,
-23,final_7.rst,6_final,0.017,0.00,0.213,0.060,0,0,60.8,56495,1036068,55,894,,2.372,0.719,894,1.41,5595
 29,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.511,0.00,-0.357,,0,,57.4,55225,928793,55,245,,2.443,1.019,245,,
 30,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.571,0.00,0.049,,0,,57.9,55116,942784,55,249,,2.317,0.892,249,,
 31,grt_2.rst,5_1_grt (4 threads; run 23's placement),0.530,0.00,0.049,,0,,58.5,55271,961948,55,237,,2.320,0.512,237,,
@@ -39,3 +39,7 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 34,final_8.rst,6_final,0.024,0.00,0.310,0.061,0,0,58.0,54722,947015,55,412,,1.874,0.513,412,0.71,5040
 35,final_9.rst,6_final,-0.114,-0.84,,0.052,0,,57.7,54246,937303,55,307,,1.729,0.449,307,0.53,
 36,final_9.rst,5_2_route ECO pass 2 of 4 (8 threads; run 35's global route; stopped),-0.121,-0.94,,,0,,,,,,,,,,,,
+37,final_10.rst,5_2_route route repair round 1 (make signoff of f1e3ab9; stopped),-0.878,-7.35,,,,,,,,,,,,,,,
+38,final_10.rst,6_final (make signoff of bad1d60; flow's extracted view; sign-off stopped after its timing groups),0.174,0.00,,,,,57.7,54321,938910,55,294,,1.733,0.458,294,0.51,
+39,final_10.rst,5_2_route route repair round 1 (7 threads; run 37's global route; one wire-sizing pass within 0.5 ns; stopped),-0.206,-2.62,,,,,,,,,,,,,,,
+40,final_10.rst,5_2_route ECO pass 2 (8 threads; run 37's global route; wire sizing as in bad1d60),0.061,0.00,,,,,,,,,,,,,,,
