@@ -1,0 +1,84 @@
+Run 41: make signoff of commit 03c5d53
+======================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit
+03c5d53 at eight threads, beside ECO 3 and its sign-offs (runs/eco_3.rst).
+Synthesis started at 17:15 and the base reached GDS at 18:30; its
+sign-off followed. Run 38, ``make signoff`` of bad1d60 (the same flow
+files; it was stopped in its sign-off because the committed pending rows of
+the base no longer had anything under them), built the same base:
+6_final.odb, 6_final.def and 6_final.v of runs 38 and 41 are byte for byte
+the same.
+
+Flow
+----
+
+The sizing at global route (doc/plan.rst, Drivers sized for their wires at
+global route), the route repair and one pass of the flow's ECO::
+
+    [INFO FLW-0981] wire sizing, pass 1, before: setup -0.579 ns, tns -1.74 ns (global-route estimate)
+    [INFO FLW-0983] wire sizing, pass 1: 780 drivers on paths within 0.80 ns of failing, 104 resized, 51 buffered
+    [INFO FLW-0983] wire sizing, pass 2: 333 drivers on paths within 0.80 ns of failing, 39 resized, 9 buffered
+    [INFO FLW-0983] wire sizing, pass 3: 204 drivers on paths within 0.80 ns of failing, 9 resized, 7 buffered
+    [INFO FLW-0981] wire sizing, after: setup 0.209 ns, tns 0.00 ns (global-route estimate)
+    [INFO FLW-0971] route repair, round 1, func: setup -0.027, hold 0.049, tns -0.08, slew 0, cap 3
+    [INFO FLW-0971] ECO pass 1, before, func: setup 0.174, hold 0.083, tns 0.00, slew 0, cap 3
+    [INFO FLW-0974] ECO pass 1: 3 buffers, on 3 nets with a slew or capacitance miss, 0 slow drivers of failing paths and 0 input pins
+    [INFO FLW-0978] ECO: the extracted view passes after 1 passes
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/prd.toml -j 8 --record`` took about 93 minutes, set by
+drc (5,554 s), which ran beside the other groups::
+
+    PASS  electrical   19 of 19 items passed, 228 s
+    PASS  slack        39 of 39 items passed, 228 s
+    PASS  clocks       13 of 13 items passed, 350 s
+    PASS  lvs          11 of 11 items passed, 735 s
+    PASS  power        4 of 4 items passed, 1285 s
+    PASS  equiv        6 of 6 items passed, 1288 s
+    PASS  ir           2 of 2 items passed, 1758 s
+    PASS  gatesim      24 of 24 items passed, 1892 s
+    PASS  mutants      2 of 2 items passed, 2209 s
+    PASS  drc          3 of 3 items passed, 5554 s
+    figures: ... cell_area_um2=9.3891e+05 wire_length_um=3.3421e+06 power_mw=107.38 period_ns=8.333 setup_slack_ns=0.17362 hold_slack_ns=0.050748 timed_endpoints=50873 ...
+    SIGNOFF PASS prd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other group passed as well (design, size, structure, antenna,
+placement, crossings, bench, parasitics, corners, exceptions, sdc,
+constrained, coverage, grid, routing, macros, rtl, goals). lock reads "not
+applicable" because the clone lies outside the project folder;
+``signoff lock`` passes in the project folder. Hold is +0.051 ns at fast in
+the shift mode and +0.083 ns in func; IR drop 0.061% (0.73 mV) at 107.4 mW;
+mutants 26 of 30 (86.7%) and 17 of 20 (85%); clock-pin slew 117.1 ps at
+worst; 54,314 placed cells, 938,910 um2, 57.7% utilization.
+
+Own checks of the base
+----------------------
+
+Run on run 38's final database, which is run 41's, with the scripts that
+``make checks`` and ``make check-floorplan`` call::
+
+    PASS core_clk_slow: insertion 1.733 ns (limit 2.7), skew 0.458 ns (limit 0.6), registers and macro pins
+    PASS core_clk_fast: insertion 0.867 ns (limit 2.7), skew 0.244 ns (limit 0.6), registers and macro pins
+    PASS hold_area: 294 hold buffers, 4801 um2 of 938910 um2 of cells (0.51%, limit 8%)
+    PASS utilization: 52.93% at the floorplan, target 53% +- 0.5
+    PASS density: selector 64.0% (243346 um2 of cells in 380025 um2 of rows, 723 x 547 um), limit 70%
+    PASS chain: 0: 901 flops on core_clk
+    PASS chain: 5: 902 flops on core_clk
+    PASS chain_cover: 6835 of 6835 scan flops in 8 chains
+    PASS tm2_wide_space: no line wider than 5.0 um within 5.0 um of another over 50.0 um
+    SCAN SHIFT PASS: 8 chains, 6835 flops
+
+Every other line of check_floorplan passed as well (macros, facing, pin
+edges, keep-out, blockages, the other six bands, pins by side, scan
+enables, chains 1 to 4, 6 and 7, routing layers).
+
+ECO, its sign-off and the views
+-------------------------------
+
+Run 41 went on to ``make checks``, the four-state run, the ECO, its
+sign-off, the ECO's checks and the views. They had not finished when this
+record was written; ECO 3 (runs/eco_3.rst) ran the same ECO on the same base
+and passed its sign-off with --record and --release.
