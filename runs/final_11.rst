@@ -57,23 +57,27 @@ worst; 54,314 placed cells, 938,910 um2, 57.7% utilization.
 Own checks of the base
 ----------------------
 
-Run on run 38's final database, which is run 41's, with the scripts that
-``make checks`` and ``make check-floorplan`` call::
+``make -k check-floorplan checks fourstate``, as ``make signoff`` runs it
+after the sign-off::
 
-    PASS core_clk_slow: insertion 1.733 ns (limit 2.7), skew 0.458 ns (limit 0.6), registers and macro pins
-    PASS core_clk_fast: insertion 0.867 ns (limit 2.7), skew 0.244 ns (limit 0.6), registers and macro pins
-    PASS hold_area: 294 hold buffers, 4801 um2 of 938910 um2 of cells (0.51%, limit 8%)
     PASS utilization: 52.93% at the floorplan, target 53% +- 0.5
     PASS density: selector 64.0% (243346 um2 of cells in 380025 um2 of rows, 723 x 547 um), limit 70%
     PASS chain: 0: 901 flops on core_clk
     PASS chain: 5: 902 flops on core_clk
     PASS chain_cover: 6835 of 6835 scan flops in 8 chains
+    PASS core_clk_slow: insertion 1.733 ns (limit 2.7), skew 0.458 ns (limit 0.6), registers and macro pins
+    PASS core_clk_fast: insertion 0.867 ns (limit 2.7), skew 0.244 ns (limit 0.6), registers and macro pins
+    PASS hold_area: 294 hold buffers, 4801 um2 of 938910 um2 of cells (0.51%, limit 8%)
     PASS tm2_wide_space: no line wider than 5.0 um within 5.0 um of another over 50.0 um
     SCAN SHIFT PASS: 8 chains, 6835 flops
+    FOURSTATE PASS
 
-Every other line of check_floorplan passed as well (macros, facing, pin
-edges, keep-out, blockages, the other six bands, pins by side, scan
-enables, chains 1 to 4, 6 and 7, routing layers).
+Every other line of the floorplan and outline checks passed as well
+(outline, aspect ratio, macros, facing, pin edges, keep-out, blockages, the
+other six bands, pins by side, scan enables, chains 1 to 4, 6 and 7,
+routing layers). The same checks on run 38's database, run by hand before,
+gave the same figures. runs/final.png is run 38's base, whose DEF is run
+41's byte for byte.
 
 ECO, its sign-off and the views
 -------------------------------
