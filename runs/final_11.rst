@@ -82,7 +82,50 @@ gave the same figures. runs/final.png is run 38's base, whose DEF is run
 ECO, its sign-off and the views
 -------------------------------
 
-Run 41 went on to ``make checks``, the four-state run, the ECO, its
-sign-off, the ECO's checks and the views. They had not finished when this
-record was written; ECO 3 (runs/eco_3.rst) ran the same ECO on the same base
-and passed its sign-off with --record and --release.
+``make eco`` then built the ECO on this base (runs/eco_3.rst: ECO 3 is the
+same run on run 38's identical base), and its 6_final.odb, 6_final.def and
+6_final.v are ECO 3's byte for byte::
+
+    [INFO FLW-0988] ECO func setup: -0.126 before, 0.058 after
+    [INFO FLW-0984] ECO against the base: 27 added, 0 removed, 351 resized, 0 moved, 378 of 54321 base instances changed (0.70%)
+
+``signoff run signoff/prd_eco.toml -j 8 --record``, about 75 minutes::
+
+    PASS  frozen       6 of 6 items passed, 180 s
+    PASS  electrical   19 of 19 items passed, 316 s
+    PASS  slack        39 of 39 items passed, 319 s
+    PASS  lvs          11 of 11 items passed, 675 s
+    PASS  clocks       13 of 13 items passed, 711 s
+    PASS  power        4 of 4 items passed, 1603 s
+    PASS  ir           2 of 2 items passed, 1799 s
+    PASS  gatesim      24 of 24 items passed, 1874 s
+    PASS  equiv        6 of 6 items passed, 1878 s
+    PASS  mutants      2 of 2 items passed, 2216 s
+    PASS  drc          3 of 3 items passed, 4398 s
+    figures: ... cell_area_um2=9.3721e+05 wire_length_um=3.3431e+06 power_mw=108.13 period_ns=8.333 setup_slack_ns=0.058424 hold_slack_ns=0.035809 ...
+    SIGNOFF PASS prd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with every other group passing too. The ECO's own checks, their self-test
+(which fails both bad cases on every check), and the checks of the ECO's
+layout::
+
+    PASS withdrawn: 0 instances of sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1, sg13g2_mux2_1
+    PASS changed: 378 of 54321 base instances (0.70%, limit 10%)
+    PASS macros: 0 of 7 macros moved or removed
+    PASS core_clk_slow: insertion 1.770 ns (limit 2.7), skew 0.463 ns (limit 0.6), registers and macro pins
+    PASS core_clk_fast: insertion 0.887 ns (limit 2.7), skew 0.248 ns (limit 0.6), registers and macro pins
+    PASS hold_area: 308 hold buffers, 2794 um2 of 937207 um2 of cells (0.30%, limit 8%)
+    PASS tm2_wide_space: no line wider than 5.0 um within 5.0 um of another over 50.0 um
+    SCAN SHIFT PASS: 8 chains, 6835 flops
+
+and the views::
+
+    lib: m_axis_tvalid from core_clk slow 1.913 ns, typ 1.246 ns, fast 0.872 ns
+    spef: slow 54453 nets 672.0 pF, typ 54453 nets 600.0 pF, fast 54453 nets 528.0 pF
+    views: every check passed, 13 views listed in build/views/manifest.json
+
+``make signoff`` ended without an error at 21:38, 6 h 23 min after it
+started, with the cores shared with ECO 3's two sign-offs for the first
+three hours. runs/signoff.csv is the file that it wrote.
+``signoff run signoff/prd_eco.toml --release`` ran on ECO 3's copy of the
+same database (runs/eco_3.rst) and gave SIGNOFF PASS.
