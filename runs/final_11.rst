@@ -124,8 +124,8 @@ and the views::
     spef: slow 54453 nets 672.0 pF, typ 54453 nets 600.0 pF, fast 54453 nets 528.0 pF
     views: every check passed, 13 views listed in build/views/manifest.json
 
-``make signoff`` ended without an error at 21:38, 6 h 23 min after it
-started, with the cores shared with ECO 3's two sign-offs for the first
-three hours. runs/signoff.csv is the file that it wrote.
+``make signoff`` ended without an error at 21:38, 4 h 23 min after it
+started, sharing the cores with ECO 3, its sign-offs and views for about
+two and a half hours. runs/signoff.csv is the file that it wrote.
 ``signoff run signoff/prd_eco.toml --release`` ran on ECO 3's copy of the
 same database (runs/eco_3.rst) and gave SIGNOFF PASS.
