@@ -13,15 +13,19 @@ delivered as well, for reference.
 Figures marked "ECO 3" were measured on views written by ``make views``
 from the ECO database of ECO 3, the kit update on run 38's base, whose base
 database is identical to run 41's (runs/eco_3.rst); every check of
-eco/views_check.py passed on them. Figures marked "run 23" were measured on
-views of run 23's base database, an earlier layout of the same outline and
-pins, with the updated Liberty and extraction rules.
+eco/views_check.py passed on them. The antenna figures and the ``shift``
+models come from views of the ECO database rebuilt by make from the same
+flow files. Its ``func`` models and extraction are identical to ECO 3's, so
+these figures are marked "ECO 3" as well. Figures marked "run 23" were
+measured on views of run 23's base database, an earlier layout of the same
+outline and pins, with the updated Liberty and extraction rules.
 
 Views
 =====
 
 ``make views`` writes the views into build/views. Each timing view is
-written in an openroad session of its own with a single corner loaded.
+written in an openroad session of its own with a single corner and mode
+loaded.
 eco/views_check.py then reads every view back against the database and
 writes build/views/manifest.json, which lists each file with its corner or
 mode and its kit. The manifest is written only when every check passes.
@@ -42,7 +46,8 @@ mode and its kit. The manifest is written only when every check passes.
      -
      - updated
    * - prd.lef
-     - abstract with signal and supply pins and obstructions
+     - abstract with signal and supply pins, the antenna figures of the
+       signal pins, and obstructions
      -
      - updated
    * - prd.v
@@ -56,6 +61,10 @@ mode and its kit. The manifest is written only when every check passes.
    * - prd_slow.lib, prd_typ.lib, prd_fast.lib
      - timing model (cell ``prd``, library ``prd_CORNER``)
      - slow, typical, fast; mode ``func``
+     - updated
+   * - prd_shift_slow.lib, prd_shift_typ.lib, prd_shift_fast.lib
+     - timing model (cell ``prd``, library ``prd_shift_CORNER``)
+     - slow, typical, fast; mode ``shift``
      - updated
    * - prd_slow.spef, prd_typ.spef, prd_fast.spef
      - parasitics of every routed signal net
@@ -159,10 +168,118 @@ registers, with minimum delays of 0.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block. On
 TopMetal2 it obstructs nothing beyond the supply pins, because the block
-has no other shape there. The abstract carries no antenna data, so nets
-that cross the block's edge must be protected at the top (for instance by
-an sg13g2_antennanp beside each block input and beside each gate that a
-block output drives).
+has no other shape there.
+
+Antennas
+========
+
+Every signal pin of prd.lef carries the antenna figures of its net inside
+the block, in the LEF 5.8 statements of the kit's single antenna model
+(OXIDE1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Pins
+     - Figure (um2)
+   * - ``ANTENNAGATEAREA``, after ``ANTENNAMODEL OXIDE1``
+     - inputs
+     - sum of the gate areas of the cell inputs on the pin's net
+   * - ``ANTENNADIFFAREA``
+     - outputs, and inputs whose net holds an antenna diode
+     - sum of the diffusion areas of the driver and the diodes on the net
+   * - ``ANTENNAPARTIALMETALAREA ... LAYER``
+     - all, for each routing layer that the net uses
+     - metal of the net on that layer
+   * - ``ANTENNAPARTIALCUTAREA ... LAYER``
+     - all, for each via layer that the net uses
+     - cut area of the net's vias on that layer
+
+The gate and diffusion areas name no layer, so they apply on every layer.
+They are read by eco/views_antenna.py from the cell views that the ECO
+database holds (the kit's standard-cell and SRAM LEF). The kit update
+removes cells but changes no antenna figure.
+
+The wire from a pin to its first cell is the port's whole routed net in
+the database. Port buffering leaves one cell on most port nets, so on
+ECO 3, 136 of the 158 signal nets join the pin to exactly one cell pin
+(the A pin of an input buffer, the X pin of an output buffer, or the L_LO
+pin of a tie cell). Another 16 input nets also hold one or two
+sg13g2_antennanp diodes placed by the routing's antenna repair,
+``core_clk`` and ``fe_clk`` each reach the clock root buffer and one delay
+buffer, and the four unread inputs (``s_axis_tdata[63:60]``) reach no cell
+and carry ``ANTENNAGATEAREA 0``. The metal area on a layer is the area of
+the union of the pin shape, the wire segments and the via enclosures on
+that layer, so overlaps count once, and the Metal1 figures are the via
+enclosures at the cell pins. The cut area is the sum of the via cuts on
+each via layer. Every via layer of the kit has a ratio rule, and the port
+nets use Via1 to Via4.
+
+.. list-table:: Worst antenna figures of ECO 3
+   :header-rows: 1
+
+   * - Figure
+     - Pin
+     - Value (um2)
+     - Net in the block
+   * - Largest gate area on an input
+     - ``core_clk``, ``fe_clk``
+     - 2.9016
+     - two sg13g2_buf_16 inputs, no diode
+   * - Largest gate area on another input
+     - ``scan_in[0]``, ``scan_in[5]``, ``scan_in[6]``
+     - 0.7254
+     - one sg13g2_buf_8 input, no diode
+   * - Largest metal area
+     - ``fe_clk``
+     - 570.81 (Metal2 352.82, Metal3 217.86, Metal1 0.12)
+     - to the fe_clk root and delay buffers
+   * - Largest metal area on an output
+     - ``scan_out[6]``
+     - 337.47 (272.87 of it on Metal4)
+     - from an sg13g2_buf_2
+   * - Smallest diffusion area on an output
+     - ``m_axis_tdata[62:57]``
+     - 0.2992
+     - sg13g2_tielo, constant 0
+   * - Smallest diffusion area on a driven output
+     - every other output
+     - 0.7068
+     - sg13g2_buf_2
+
+The kit allows a gate at most 200 times its area in cumulative metal, and
+20 times its area on each via layer, unless diffusion is joined to it.
+With the block's diffusion on the net the cumulative ratio becomes about
+6,000 (tie cell, 0.2992 um2), 14,000 (sg13g2_buf_2, 0.7068 um2) or 40,000
+(sg13g2_antennanp, 2.0154 um2). The top must run its antenna check and
+repair with prd.lef, and what it must still protect follows from these
+figures:
+
+- Outputs are driven from a diffusion of at least 0.2992 um2. The figure
+  names no layer, but 44 output nets reach their driver only through
+  Metal4 or Metal5, so before those layers are made a top gate on such a
+  pin is held to the plain ratio of 200, which a check that reads the
+  abstract does not see. A top gate joined to such a pin through more than
+  200 times its area of metal below that layer needs a diode beside it.
+- The 16 inputs with a diode in the block (``core_rst_n``, ``fe_rst_n``,
+  ``test_mode``, ``m_axis_tready``, ``scan_in[7]`` and
+  ``s_axis_tdata[1, 2, 7, 9, 11, 12, 18, 20, 31, 49, 55]``) need no
+  protection at the top.
+- The other 63 inputs, the clock pins among them, reach buffer gates
+  without a diode, and the top must protect them where its check fails,
+  with an sg13g2_antennanp beside the pin or a buffer that drives the pin
+  from next to it. OpenROAD's check_antennas finds no violation on the ECO
+  database, and leaves the least room on ``scan_en`` (cumulative ratio
+  183.0 on Metal2) and ``s_axis_tdata[13]`` (179.7 on Metal5). The
+  abstract adds every layer of the block's wire, so a checker at the top
+  finds ``s_axis_tdata[13]`` (65.57 um2 of metal on a 0.2132 um2 gate) and
+  ``s_axis_tdata[15]`` (50.25 um2) over the limit before any metal of its
+  own, and ``fe_clk`` (9.51 um2 left) and ``scan_en`` (3.48 um2 left)
+  nearly so.
+- The via layers leave ample room. The largest cut area of a port net is
+  0.361 um2 on Via4, against 4.26 um2 allowed on one layer for a
+  0.2132 um2 gate.
 
 Clocks
 ======
@@ -182,6 +299,23 @@ registers on core_clk. Because the budgets count from the block's mean clock
 arrival, the top must build the MAC processor's branch from the shared root
 so that its registers see core_clk at that arrival. Any difference comes out
 of the 4.2 ns output budget or the 3.3 ns ready budget.
+
+The skew target is judged over the registers' and the macros' clock pins,
+where data is launched and captured: 0.458 ns on the base and 0.463 ns on
+the ECO database at the slow corner (scripts/check_clock_tree.tcl, run 42).
+Sign-off's ``clock_skew_ns`` reads 0.773 ns and 0.802 ns on the same
+databases. The script reproduces it only over every sink, the clock pins of
+the 775 core_clk clock-gate copies included, taking the earliest early
+arrival (a gate copy's) against the latest late arrival (a register's):
+0.774 ns and 0.788 ns on the flow's parasitics, 0.784 ns and 0.801 ns on
+sign-off's. Each copy sits one buffer above its cluster, so the gates' pins
+come up to 0.3 ns ahead of the earliest register. Without the gates no
+core_clk set exceeds 0.59 ns, whether falling-edge registers or the
+registers that the useful-skew step delayed are taken in or left out, and
+every set is smaller at the fast corner. The fe_clk tree, which the target
+does not cover, spreads 0.51 ns and 0.53 ns over its registers. A clock gate
+is a node of the tree, and its enable timing is covered by sign-off's
+gating checks, so the target stands on the registers and macro pins.
 
 The timing model gives the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on both clock pins, which the top's clock tree
@@ -260,7 +394,7 @@ workload power.
 Scan
 ====
 
-The block has full scan in eight chains of sg13g2_sdfrbp_1. Chain ``i``
+The block has full scan in eight chains of sg13g2_sdfrbpq_1. Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core_clk
 registers and chain 7 holds the fe_clk registers (Patchouli-PRD preamble detector:
 plan, Scan and test). The block holds 6,835 scan flops (ECO 3). The tester shifts at
@@ -268,21 +402,66 @@ plan, Scan and test). The block holds 6,835 scan flops (ECO 3). The tester shift
 shift clock into both clock ports. ``scan_en`` also stops the SRAM enables
 and holds the clock gates open.
 
+The ``shift`` models (prd_shift_slow.lib, prd_shift_typ.lib and
+prd_shift_fast.lib) time the tester's side of the chains at the 40 ns shift
+clock. Each ``scan_in[i]`` has setup and hold checks to the first register
+of chain ``i``, and each ``scan_out[i]`` has a clock-to-output arc from the
+last register of its chain. ``scan_en`` has setup and hold checks to every
+scan-enable pin, the SRAM enable gating and the clock gates' test enables.
+Chains 0 to 6 are timed against ``core_clk``, chain 7 against ``fe_clk``,
+and ``scan_en`` against both. The first registers of chains 0, 4, 5 and 6
+capture on the falling edge, so their ``scan_in`` checks are against the
+falling edge of ``core_clk``.
+
+``test_mode`` has no arc in either model, because both modes hold it by
+case analysis. It is a static pin, which the top must hold at 1 for the
+whole of a test and at 0 outside it.
+
+OpenSTA gives every arc of a clock to each port that the clock enters at,
+so a model written with the single shift clock of constraints/shift.sdc
+would time every chain from both clock pins. The model sessions therefore
+define the tester clock once on each clock port, with the same 40 ns
+waveform, and each clock pin carries the insertion delay and arcs of its
+own registers. The top must drive both pins from the one tester clock, as
+prd_shift.sdc does.
+
+.. list-table:: Shift-mode timing model of ECO 3 (ns, outputs at 20 fF; eco/model_table.py)
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typ
+     - fast
+   * - ``scan_in``, worst setup and hold
+     - 0.11, 0.95
+     - -0.07, 0.69
+     - -0.11, 0.54
+   * - ``scan_en``, worst setup and hold
+     - 7.33, -0.81
+     - 4.11, -0.35
+     - 2.28, -0.11
+   * - ``scan_out``, clock-to-output
+     - 1.36 to 2.59
+     - 0.89 to 1.66
+     - 0.62 to 1.12
+
 Timing model
 ============
 
-The model is written for the ``func`` mode, from constraints/func.sdc without
-its set_driving_cell and set_load commands. A driving cell on a clock port
-is counted into every arc (66 ps more core_clk insertion at typical on
-run 23), and the 20 fF load added 23 to 43 ps to the delays of the output
-arcs, which the top's own load would then count a second time. The output
-tables are indexed by the load that the top presents.
+The ``func`` models are written from constraints/func.sdc and the ``shift``
+models from constraints/shift.sdc, each without its set_driving_cell and
+set_load commands. A driving cell on a clock port is counted into every arc
+(66 ps more core_clk insertion at typical on run 23), and the 20 fF load
+added 23 to 43 ps to the delays of the output arcs, which the top's own
+load would then count a second time. The output tables are indexed by the
+load that the top presents.
 
-The model leaves out:
+In the ``func`` models ``test_mode``, ``scan_en`` and ``scan_in`` have no
+arcs, since that mode holds them by case analysis. The ``shift`` models
+time ``scan_en``, ``scan_in`` and ``scan_out`` (see Scan).
 
-- The ``shift`` mode. ``test_mode``, ``scan_en`` and ``scan_in`` have no
-  arcs, since ``func`` holds them by case analysis, so shift timing at the
-  top uses the budgets of prd_shift.sdc.
+The models leave out:
+
 - On-chip variation. A model written without the 5% derates is identical,
   so the top applies its own derates and clock uncertainty.
 - Crosstalk. The parasitics hold coupling capacitance, but the model was
@@ -306,7 +485,7 @@ Checks of the views
 ===================
 
 eco/views_check.py compares the views with figures that the abstract's
-session reads from the database:
+sessions read from the database:
 
 .. list-table::
    :header-rows: 1
@@ -319,12 +498,25 @@ session reads from the database:
      - the size is the die's, every port has a pin with its direction and
        use, VDD and VSS have shapes on TopMetal2 alone, and the obstructions
        cover the core on Metal1 to TopMetal1 and on no other layer
-   * - timing model
+   * - antenna figures
+     - every input pin has ANTENNAGATEAREA under the OXIDE1 model, every
+       output pin and every pin whose net holds a diode has
+       ANTENNADIFFAREA, every pin has ANTENNAPARTIALMETALAREA on each
+       routing layer and ANTENNAPARTIALCUTAREA on each via layer that its
+       net uses, and each figure is the database's within the rounding to
+       four decimals
+   * - timing model, ``func``
      - the nominal voltage is the corner's, every report output has a
        clock-to-output arc from core_clk, every ingress input has setup and
        hold checks against fe_clk (the ports that signoff/prd.toml lists as
        constant or unread aside), and the ``m_axis_tvalid`` clock-to-output
        rises strictly from fast to typical to slow
+   * - timing model, ``shift``
+     - the nominal voltage is the corner's, every ``scan_in`` has setup and
+       hold checks and every ``scan_out`` a clock-to-output arc against the
+       clock pin of its chain and no other, ``scan_en`` has setup and hold
+       checks against both clock pins, and the ``scan_out[0]``
+       clock-to-output rises strictly from fast to typical to slow
    * - parasitics
      - each corner holds every routed signal net, with 1.12 and 0.88 times
        the typical capacitance at slow and fast
@@ -335,7 +527,11 @@ session reads from the database:
 
 A check whose input is missing or can't be read fails. ``make
 views-selftest`` runs the check on the small bad views in
-tests/cases/views_bad, which lack the VSS pin, obstruct TopMetal2, give the
-fast model the slow clock-to-output and drop a net from the fast SPEF, and
-once more without the figures of the database. It passes only when every
-planted fault is reported and no manifest is written.
+tests/cases/views_bad, and once more without the figures of the database.
+The bad views lack the VSS pin, obstruct TopMetal2, leave the antenna
+figures off ``s_axis_tvalid``, give ``m_axis_tvalid`` a wrong diffusion
+area, give the fast ``func`` model the slow clock-to-output, time
+``scan_out[0]`` from both clock pins in the typical ``shift`` model, drop
+the hold check of ``scan_in[0]`` from the fast ``shift`` model and drop a
+net from the fast SPEF. The self-test passes only when every planted fault
+is reported and no manifest is written.

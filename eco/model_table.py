@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Timing-model table of doc/integration.rst, from the views' Liberty files.
+"""Timing-model tables of doc/integration.rst, from the views' Liberty files.
 
-Reads prd_slow.lib, prd_typ.lib and prd_fast.lib that ``make views`` writes
-and prints the list-table of the Timing model section: insertion delay of
-each clock pin (min_clock_tree_path and max_clock_tree_path), clock-to-output
-of the report outputs and of s_axis_tready at a load of 20 fF, and the
-setup and hold checks of m_axis_tready and of the ingress inputs. A figure
+For the func mode, reads prd_slow.lib, prd_typ.lib and prd_fast.lib that
+``make views`` writes and prints the list-table of the Clocks section:
+insertion delay of each clock pin (min_clock_tree_path and
+max_clock_tree_path), clock-to-output of the report outputs and of
+s_axis_tready at a load of 20 fF, and the setup and hold checks of
+m_axis_tready and of the ingress inputs. For the shift mode, reads
+prd_shift_slow.lib, prd_shift_typ.lib and prd_shift_fast.lib and prints the
+table of the Scan section: setup and hold of scan_in and scan_en and
+clock-to-output of scan_out, against either clock pin and edge. A figure
 that the files do not hold stops the script with an error.
 
     python3 eco/model_table.py build/views "ECO 3"
+    python3 eco/model_table.py build/views "ECO 3" shift
 """
 import re
 import sys
@@ -74,11 +79,26 @@ def at_load(table):
 
 
 def groups(pins, pin_re, related, kinds):
+    clocks = (related,) if isinstance(related, str) else related
     found = [(name, g) for name, gs in pins.items() if re.fullmatch(pin_re, name)
-             for g in gs if g["related_pin"] == related and g["timing_type"] in kinds]
+             for g in gs if g["related_pin"] in clocks and g["timing_type"] in kinds]
     if not found:
-        fail(f"no {'/'.join(kinds)} arc of {pin_re} against {related}")
+        fail(f"no {'/'.join(kinds)} arc of {pin_re} against {'/'.join(clocks)}")
     return found
+
+
+def c2q(pins, pin_re, clock, edges=("rising_edge",)):
+    delays = [at_load(g[k]) for _, g in groups(pins, pin_re, clock, edges)
+              for k in ("cell_rise", "cell_fall") if k in g]
+    return min(delays), max(delays)
+
+
+def check(pins, pin_re, clock, edges=("rising",)):
+    setup = [max(g[k][1]) for _, g in groups(pins, pin_re, clock, tuple(f"setup_{e}" for e in edges))
+             for k in ("rise_constraint", "fall_constraint") if k in g]
+    hold = [max(g[k][1]) for _, g in groups(pins, pin_re, clock, tuple(f"hold_{e}" for e in edges))
+            for k in ("rise_constraint", "fall_constraint") if k in g]
+    return max(setup), max(hold)
 
 
 def figures(path):
@@ -94,35 +114,37 @@ def figures(path):
             fail(f"no clock tree path on {clock} in {path}")
         out[f"{clock}_tree"] = (min(lows), max(highs))
 
-    def c2q(pin_re, clock):
-        delays = [at_load(g[k]) for _, g in groups(pins, pin_re, clock, ("rising_edge",))
-                  for k in ("cell_rise", "cell_fall") if k in g]
-        return min(delays), max(delays)
-
-    def check(pin_re, clock):
-        setup = [max(g[k][1]) for _, g in groups(pins, pin_re, clock, ("setup_rising",))
-                 for k in ("rise_constraint", "fall_constraint") if k in g]
-        hold = [max(g[k][1]) for _, g in groups(pins, pin_re, clock, ("hold_rising",))
-                for k in ("rise_constraint", "fall_constraint") if k in g]
-        return max(setup), max(hold)
-
-    out["report"] = c2q(r"m_axis_(?!tready).*", "core_clk")
-    out["m_ready"] = check(r"m_axis_tready", "core_clk")
-    out["s_ready"] = c2q(r"s_axis_tready", "fe_clk")
-    out["ingress"] = check(r"s_axis_(?!tready).*", "fe_clk")
+    out["report"] = c2q(pins, r"m_axis_(?!tready).*", "core_clk")
+    out["m_ready"] = check(pins, r"m_axis_tready", "core_clk")
+    out["s_ready"] = c2q(pins, r"s_axis_tready", "fe_clk")
+    out["ingress"] = check(pins, r"s_axis_(?!tready).*", "fe_clk")
     return out
 
 
+# the tester's shift clock enters at both clock pins
+SHIFT_CLOCKS = ("core_clk", "fe_clk")
+
+
+def shift_figures(path):
+    pins = pins_of(path.read_text())
+    return {
+        "scan_in": check(pins, r"scan_in\[\d+\]", SHIFT_CLOCKS, ("rising", "falling")),
+        "scan_en": check(pins, r"scan_en", SHIFT_CLOCKS, ("rising", "falling")),
+        "scan_out": c2q(pins, r"scan_out\[\d+\]", SHIFT_CLOCKS, ("rising_edge", "falling_edge")),
+    }
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: model_table.py VIEWS_DIR LABEL")
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["func"], ["shift"]):
+        fail("usage: model_table.py VIEWS_DIR LABEL [func|shift]")
     views, label = Path(sys.argv[1]), sys.argv[2]
+    mode = sys.argv[3] if len(sys.argv) == 4 else "func"
     data = {}
     for corner in CORNERS:
-        path = views / f"prd_{corner}.lib"
+        path = views / (f"prd_{corner}.lib" if mode == "func" else f"prd_shift_{corner}.lib")
         if not path.is_file():
             fail(f"missing {path}")
-        data[corner] = figures(path)
+        data[corner] = figures(path) if mode == "func" else shift_figures(path)
 
     def span(key):
         return [f"{data[c][key][0]:.2f} to {data[c][key][1]:.2f}" for c in CORNERS]
@@ -130,15 +152,24 @@ def main():
     def pair(key):
         return [f"{data[c][key][0]:.2f}, {data[c][key][1]:.2f}" for c in CORNERS]
 
-    rows = [
-        ("core_clk insertion delay, earliest to latest sink", span("core_clk_tree")),
-        ("fe_clk insertion delay, earliest to latest sink", span("fe_clk_tree")),
-        ("Report outputs, clock-to-output from core_clk", span("report")),
-        ("``m_axis_tready`` setup and hold against core_clk", pair("m_ready")),
-        ("``s_axis_tready``, clock-to-output from fe_clk", span("s_ready")),
-        ("Ingress inputs, worst setup and hold against fe_clk", pair("ingress")),
-    ]
-    print(f".. list-table:: Timing model of {label} (ns, outputs at 20 fF; eco/model_table.py)")
+    if mode == "func":
+        caption = f"Timing model of {label}"
+        rows = [
+            ("core_clk insertion delay, earliest to latest sink", span("core_clk_tree")),
+            ("fe_clk insertion delay, earliest to latest sink", span("fe_clk_tree")),
+            ("Report outputs, clock-to-output from core_clk", span("report")),
+            ("``m_axis_tready`` setup and hold against core_clk", pair("m_ready")),
+            ("``s_axis_tready``, clock-to-output from fe_clk", span("s_ready")),
+            ("Ingress inputs, worst setup and hold against fe_clk", pair("ingress")),
+        ]
+    else:
+        caption = f"Shift-mode timing model of {label}"
+        rows = [
+            ("``scan_in``, worst setup and hold", pair("scan_in")),
+            ("``scan_en``, worst setup and hold", pair("scan_en")),
+            ("``scan_out``, clock-to-output", span("scan_out")),
+        ]
+    print(f".. list-table:: {caption} (ns, outputs at 20 fF; eco/model_table.py)")
     print("   :header-rows: 1\n")
     print("   * - Figure\n     - slow\n     - typ\n     - fast")
     for name, values in rows:

@@ -6,6 +6,7 @@ VIEWS_WORK = $(VIEWS_OUT)/work
 VIEWS_ODB = $(VIEWS_DB_DIR)/6_final.odb
 VIEWS_THREADS ?= 4
 VIEWS_OPENROAD = $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_OPENROAD_PYTHON = $(OPENROAD) -python -no_init -threads $(VIEWS_THREADS) -exit
 
 # updated stdcell Liberty from the kit update, then the SRAM views that
 # flow/config.mk names (the update leaves the macros as they are)
@@ -25,8 +26,10 @@ VIEWS_RC_fast = 0.88
 
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
+VIEWS_FUNC_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/prd_$(corner).lib)
+VIEWS_SHIFT_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/prd_shift_$(corner).lib)
 VIEWS_FILES = prd_base.gds prd_eco.gds prd.lef prd.v prd_pg.v $(foreach corner,$(VIEWS_CORNERS),prd_$(corner).lib prd_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),prd_$(mode).sdc)
+	$(foreach corner,$(VIEWS_CORNERS),prd_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),prd_$(mode).sdc)
 
 .PHONY: views views-selftest
 
@@ -43,11 +46,17 @@ $(VIEWS_OUT)/prd_eco.gds: $(VIEWS_DB_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_WORK)
 	cp $< $@
 
-# abstract, netlists and the figures that the check compares them with
-$(VIEWS_OUT)/prd.lef $(VIEWS_OUT)/prd.v $(VIEWS_OUT)/prd_pg.v $(VIEWS_WORK)/facts.json &: $(VIEWS_ODB) eco/views.tcl
+# abstract, netlists and the figures that the check compares them with,
+# then the antenna figures of every signal pin from the database's nets and
+# the cell views that it holds
+$(VIEWS_OUT)/prd.lef $(VIEWS_OUT)/prd.v $(VIEWS_OUT)/prd_pg.v $(VIEWS_WORK)/facts.json $(VIEWS_WORK)/antenna.json &: \
+	  $(VIEWS_ODB) eco/views.tcl eco/views_antenna.py
 	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_OUT)/prd.lef
 	$(call views_run,VIEWS_STEP=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
 	  $(VIEWS_OPENROAD) eco/views.tcl,abstract)
+	$(call views_run,$(VIEWS_OPENROAD_PYTHON) eco/views_antenna.py --odb $(VIEWS_ODB) --lef $(VIEWS_WORK)/prd_pins.lef \
+	  --out $(VIEWS_OUT)/prd.lef --figures $(VIEWS_WORK)/antenna.json,antenna)
 
 # one extraction with the updated rules gives the typical view
 $(VIEWS_OUT)/prd_typ.spef: $(VIEWS_ODB) $(ECO_MANIFEST) flow/extract.tcl
@@ -59,13 +68,20 @@ $(VIEWS_OUT)/prd_typ.spef: $(VIEWS_ODB) $(ECO_MANIFEST) flow/extract.tcl
 $(VIEWS_OUT)/prd_slow.spef $(VIEWS_OUT)/prd_fast.spef: $(VIEWS_OUT)/prd_%.spef: $(VIEWS_OUT)/prd_typ.spef flow/scale_spef.py
 	$(PYTHON) flow/scale_spef.py $< $(VIEWS_RC_$*) $@
 
-# one corner a session: with several loaded, every view gets the slow
-# corner's clock-to-output
-$(VIEWS_OUT)/prd_%.lib: $(VIEWS_ODB) $(VIEWS_OUT)/prd_%.spef $(ECO_MANIFEST) eco/views.tcl constraints/func.sdc
+# one corner and mode a session: with several corners loaded, every view
+# gets the slow corner's clock-to-output
+$(VIEWS_FUNC_MODELS): $(VIEWS_OUT)/prd_%.lib: $(VIEWS_ODB) $(VIEWS_OUT)/prd_%.spef $(ECO_MANIFEST) eco/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS_WORK)
 	$(call views_run,VIEWS_STEP=model VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
-	  VIEWS_CORNER=$* VIEWS_LIBERTY="$(VIEWS_LIB_$*)" VIEWS_SPEF=$(VIEWS_OUT)/prd_$*.spef VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_LIBRARY=prd_$* VIEWS_LIBERTY="$(VIEWS_LIB_$*)" VIEWS_SPEF=$(VIEWS_OUT)/prd_$*.spef VIEWS_SDC=constraints/func.sdc \
 	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/func_model_$*.sdc VIEWS_LIB=$@ $(VIEWS_OPENROAD) eco/views.tcl,model_$*)
+
+$(VIEWS_SHIFT_MODELS): $(VIEWS_OUT)/prd_shift_%.lib: $(VIEWS_ODB) $(VIEWS_OUT)/prd_%.spef $(ECO_MANIFEST) eco/views.tcl \
+	  constraints/shift.sdc
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_run,VIEWS_STEP=model VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_LIBRARY=prd_shift_$* VIEWS_LIBERTY="$(VIEWS_LIB_$*)" VIEWS_SPEF=$(VIEWS_OUT)/prd_$*.spef VIEWS_SDC=constraints/shift.sdc \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/shift_model_$*.sdc VIEWS_LIB=$@ $(VIEWS_OPENROAD) eco/views.tcl,model_shift_$*)
 
 # each mode's constraints as sign-off reads them, written out on this netlist
 $(VIEWS_OUT)/prd_%.sdc: $(VIEWS_ODB) $(VIEWS_OUT)/prd_slow.spef $(VIEWS_OUT)/prd_fast.spef $(ECO_MANIFEST) eco/views.tcl \
@@ -77,28 +93,36 @@ $(VIEWS_OUT)/prd_%.sdc: $(VIEWS_ODB) $(VIEWS_OUT)/prd_slow.spef $(VIEWS_OUT)/prd
 	  VIEWS_SDC=constraints/$*.sdc VIEWS_MODE_SDC=$@ $(VIEWS_OPENROAD) eco/views.tcl,sdc_$*)
 
 # every view checked against the database, then listed
-$(VIEWS_OUT)/manifest.json: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)) $(VIEWS_WORK)/facts.json eco/views_check.py
-	$(PYTHON) eco/views_check.py --views $(VIEWS_OUT) --facts $(VIEWS_WORK)/facts.json \
+$(VIEWS_OUT)/manifest.json: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)) $(VIEWS_WORK)/facts.json $(VIEWS_WORK)/antenna.json \
+	  eco/views_check.py
+	$(PYTHON) eco/views_check.py --views $(VIEWS_OUT) --facts $(VIEWS_WORK)/facts.json --antenna $(VIEWS_WORK)/antenna.json \
 	  --base-gds $(VIEWS_BASE_DIR)/6_final.gds --eco-gds $(VIEWS_DB_DIR)/6_final.gds --manifest $@
 
-# The bad views lack the VSS pin, obstruct TopMetal2, give the fast model the
-# slow clock-to-output and drop a net from the fast SPEF. A second run has
-# no figures of the database to check against.
+# The bad views lack the VSS pin, obstruct TopMetal2, leave the antenna
+# figures off one input pin and give an output pin a wrong diffusion area,
+# give the fast model the slow clock-to-output, time scan_out[0] from both
+# clock pins in the typical shift model, drop the hold check of scan_in[0]
+# from the fast shift model and drop a net from the fast SPEF. A second run
+# has no figures of the database to check against.
 views-selftest:
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(CHECK_LOGS)/views_bad_manifest.json
 	@if $(PYTHON) eco/views_check.py --views tests/cases/views_bad --facts tests/cases/views_bad/facts.json \
-	  --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
+	  --antenna tests/cases/views_bad/antenna.json --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
 	  --manifest $(CHECK_LOGS)/views_bad_manifest.json > $(CHECK_LOGS)/views_selftest.log 2>&1; then \
 	  echo "views_check passed the bad views"; exit 1; \
 	fi
 	@for fault in "lef: 1 ports have no pin, first VSS" "lef: 1 supply pins" "lef: obstructions on .*TopMetal2" \
-	  "lib: m_axis_tvalid clock-to-output is not fastest" "spef fast: 2 nets"; do \
+	  "antenna: 1 pins lack antenna figures, first s_axis_tvalid (ANTENNAGATEAREA" \
+	  "antenna: 1 antenna figures differ from the database, first m_axis_tvalid ANTENNADIFFAREA 0.2000" \
+	  "lib: m_axis_tvalid clock-to-output is not fastest" "lib shift typ: scan_out.0. belongs to a core_clk chain but has arcs against .'fe_clk'." \
+	  "lib shift fast: scan input scan_in.0. has .'setup'. checks against core_clk" \
+	  "spef fast: 2 nets"; do \
 	  grep "^FAIL $$fault" $(CHECK_LOGS)/views_selftest.log || { echo "no failure for $$fault"; exit 1; }; \
 	done
 	@test ! -e $(CHECK_LOGS)/views_bad_manifest.json || { echo "views_check wrote a manifest for the bad views"; exit 1; }
 	@if $(PYTHON) eco/views_check.py --views tests/cases/views_bad --facts tests/cases/views_bad/missing.json \
-	  --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
+	  --antenna tests/cases/views_bad/antenna.json --base-gds tests/cases/views_bad/prd_base.gds --eco-gds tests/cases/views_bad/prd_eco.gds \
 	  --manifest $(CHECK_LOGS)/views_bad_manifest.json > $(CHECK_LOGS)/views_selftest_inputs.log 2>&1; then \
 	  echo "views_check passed without its inputs"; exit 1; \
 	fi

@@ -113,7 +113,7 @@ if { $step == "abstract" } {
   set source [open $work/prd_abstract.lef]
   set lines [split [read $source] "\n"]
   close $source
-  set lef [open $out/prd.lef w]
+  set lef [open $work/prd_pins.lef w]
   set section ""
   set layer ""
   set dropped 0
@@ -174,7 +174,7 @@ if { $step == "abstract" } {
 if { $step == "model" } {
   read_spef $::env(VIEWS_SPEF)
 
-  # The model takes the func constraints without set_driving_cell and
+  # The model takes the mode's constraints without set_driving_cell and
   # set_load. write_timing_model counts a clock port's driving cell into
   # every arc, and the top brings its own drivers and loads, which the
   # model's output tables take as their index.
@@ -191,6 +191,20 @@ if { $step == "model" } {
       incr removed
       continue
     }
+
+    # write_timing_model gives every arc of a clock to each port that the
+    # clock enters at. The tester clock of shift enters at both clock ports,
+    # so the model defines it once a port, with the same waveform, to keep
+    # each chain's arcs and insertion delay on its own clock pin.
+    if { [regexp {^\s*create_clock\s+-name\s+(\S+)\s+(.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock options ports]
+         && [llength $ports] > 1 } {
+      puts $sdc "create_clock -name $clock $options\[get_ports [lindex $ports 0]\]"
+      foreach port [lrange $ports 1 end] {
+        puts $sdc "create_clock -name ${clock}_$port $options\[get_ports $port\]"
+      }
+      utl::info FLW 942 "clock $clock split into one clock on each of $ports"
+      continue
+    }
     puts $sdc $line
   }
   close $sdc
@@ -203,7 +217,7 @@ if { $step == "model" } {
   source $::env(VIEWS_MODEL_SDC)
   set_propagated_clock [all_clocks]
   report_parasitic_annotation
-  write_timing_model -library_name prd_$::env(VIEWS_CORNER) -cell_name prd $::env(VIEWS_LIB)
+  write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name prd $::env(VIEWS_LIB)
 }
 
 if { $step == "sdc" } {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: views_check.py --views DIR --facts FACTS.json --base-gds GDS --eco-gds GDS --manifest OUT.json [--signoff TOML]
+# usage: views_check.py --views DIR --facts FACTS.json --antenna ANTENNA.json --base-gds GDS --eco-gds GDS --manifest OUT.json
+#        [--signoff TOML]
 # The manifest is written only when every check passes.
 import argparse
 import filecmp
@@ -12,8 +13,14 @@ import tomllib
 CORNERS = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
 RC_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 MODE_CLOCKS = {"func": {"core_clk", "fe_clk"}, "shift": {"shift_clk"}}
+# The tester's shift clock enters at both clock ports. Chain 7 holds the
+# fe_clk registers and the other chains the core_clk registers.
+SHIFT_CLOCK_PINS = ("core_clk", "fe_clk")
+FE_CLK_CHAINS = {7}
 BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal2"
+# the LEF gives areas to four decimals
+AREA_ROUNDING = 0.000051
 
 failures = []
 
@@ -43,7 +50,8 @@ def read_lef(path):
             if keyword == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
-                pin = {"direction": None, "use": None, "rects": []}
+                pin = {"direction": None, "use": None, "rects": [], "model": None, "gate": None, "diff": None,
+                       "metal": {}, "cut": {}}
                 macro["pins"][bits(words[1])] = pin
             elif keyword == "OBS":
                 in_obs = True
@@ -51,6 +59,16 @@ def read_lef(path):
                 pin["direction"] = words[1]
             elif keyword == "USE" and pin is not None:
                 pin["use"] = words[1]
+            elif keyword == "ANTENNAMODEL" and pin is not None:
+                pin["model"] = words[1]
+            elif keyword in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA") and pin is not None:
+                if words[2:3] != ["LAYER"]:
+                    raise ValueError(f"{keyword} in {path} names no layer")
+                pin["metal" if "METAL" in keyword else "cut"][words[3]] = float(words[1])
+            elif keyword == "ANTENNAGATEAREA" and pin is not None:
+                pin["gate"] = (float(words[1]), pin["model"])
+            elif keyword == "ANTENNADIFFAREA" and pin is not None:
+                pin["diff"] = float(words[1])
             elif keyword == "LAYER":
                 layer = words[1]
             elif keyword == "RECT":
@@ -102,6 +120,54 @@ def check_lef(path, facts):
         if not any(r[0] <= core[0] and r[1] <= core[1] and r[2] >= core[2] and r[3] >= core[3] for r in rects):
             fail("lef", f"the obstruction on {layer} leaves part of the core open")
     return f"{size[0]} x {size[1]} um, {len(macro['pins'])} pins ({supplies} supply), obstructions on {len(macro['obs'])} layers"
+
+
+def check_antenna(path, facts, antenna):
+    macro = read_lef(path)
+    figures = antenna["pins"]
+    signals = [name for name, (_, use) in facts["ports"].items() if use not in ("POWER", "GROUND")]
+    unknown = sorted(set(signals) - set(figures))
+    if unknown:
+        fail("antenna", f"{len(unknown)} signal ports have no figures of the database, first {unknown[0]}")
+    missing = {}
+    wrong = []
+
+    def compare(name, what, value, expected):
+        if value is None:
+            missing.setdefault(name, []).append(what)
+        elif abs(value - expected) > AREA_ROUNDING:
+            wrong.append(f"{name} {what} {value:.4f}, database {expected:.4f}")
+
+    for name in signals:
+        pin = macro["pins"].get(name)
+        database = figures.get(name)
+        if pin is None or database is None:
+            continue
+        if pin["direction"] != "OUTPUT" or database["gate_area"]:
+            gate, model = pin["gate"] or (None, None)
+            compare(name, "ANTENNAGATEAREA", gate, database["gate_area"])
+            if gate is not None and model != "OXIDE1":
+                wrong.append(f"{name} ANTENNAGATEAREA under model {model}, not OXIDE1")
+        if pin["direction"] == "OUTPUT" or database["diff_area"]:
+            compare(name, "ANTENNADIFFAREA", pin["diff"], database["diff_area"])
+        for kind, key, statement in (("metal", "metal_area", "ANTENNAPARTIALMETALAREA"), ("cut", "cut_area", "ANTENNAPARTIALCUTAREA")):
+            for layer in sorted(set(pin[kind]) | set(database[key])):
+                compare(name, f"{statement} {layer}", pin[kind].get(layer), database[key].get(layer, 0.0))
+    if missing:
+        first = next(iter(missing))
+        fail("antenna", f"{len(missing)} pins lack antenna figures, first {first} ({', '.join(missing[first])})")
+    if wrong:
+        fail("antenna", f"{len(wrong)} antenna figures differ from the database, first {wrong[0]}")
+
+    pins = {name: macro["pins"][name] for name in signals if name in macro["pins"]}
+    gates = [(pin["gate"][0], name) for name, pin in pins.items() if pin["direction"] != "OUTPUT" and pin["gate"]]
+    diffs = [(pin["diff"], name) for name, pin in pins.items() if pin["direction"] == "OUTPUT" and pin["diff"] is not None]
+    metals = [(sum(pin["metal"].values()), name) for name, pin in pins.items()]
+    if not gates or not diffs:
+        return None
+    return (f"{len(pins)} signal pins, largest gate area {max(gates)[0]:.4f} um2 ({max(gates)[1]}), "
+            f"smallest diffusion area {min(diffs)[0]:.4f} um2 ({min(diffs)[1]}), "
+            f"largest metal area {max(metals)[0]:.4f} um2 ({max(metals)[1]})")
 
 
 # Liberty
@@ -200,6 +266,45 @@ def check_liberty(corner, path, facts, allowed):
     return delay, f"{count} arcs, {len(report_outputs)} report outputs and {len(ingress_inputs)} ingress inputs timed"
 
 
+def check_shift_liberty(corner, path, facts):
+    view = f"lib shift {corner}"
+    library = read_liberty(path)
+    voltage = float(library[2].get("nom_voltage", "nan"))
+    if abs(voltage - CORNERS[corner]) > 0.001:
+        fail(view, f"nominal voltage {voltage} V, the {corner} corner has {CORNERS[corner]} V")
+    cells = [c for c in library[3] if c[0] == "cell"]
+    if [c[1] for c in cells] != ["prd"]:
+        fail(view, f"cells {[c[1] for c in cells]}, expected prd alone")
+        return None
+    arcs = arcs_of(cells[0])
+    ports = facts["ports"]
+    scan_inputs = sorted(p for p in ports if re.fullmatch(r"scan_in\[\d+\]", p))
+    scan_outputs = sorted(p for p in ports if re.fullmatch(r"scan_out\[\d+\]", p))
+    if not scan_outputs or "scan_en" not in ports:
+        fail(view, "the database has no scan_out or scan_en port")
+        return None
+
+    def clock_of(port):
+        return "fe_clk" if int(re.search(r"\[(\d+)\]", port).group(1)) in FE_CLK_CHAINS else "core_clk"
+
+    for port, clocks in [(p, [clock_of(p)]) for p in scan_inputs] + [("scan_en", SHIFT_CLOCK_PINS)]:
+        for clock in clocks:
+            kinds = {a[1].split("_")[0] for a in arcs.get(port, []) if a[0] == clock}
+            if not {"setup", "hold"} <= kinds:
+                fail(view, f"scan input {port} has {sorted(kinds) or 'no'} checks against {clock}")
+    delays = {}
+    for port in scan_outputs:
+        delays[port] = next((a[2] for a in arcs.get(port, []) if a[0] == clock_of(port) and a[1] in ("rising_edge", "falling_edge")), None)
+        if delays[port] is None:
+            fail(view, f"scan output {port} has no clock-to-output arc from {clock_of(port)}")
+    for port in scan_inputs + scan_outputs:
+        others = sorted({a[0] for a in arcs.get(port, []) if a[0] in SHIFT_CLOCK_PINS} - {clock_of(port)})
+        if others:
+            fail(view, f"{port} belongs to a {clock_of(port)} chain but has arcs against {others} as well")
+    count = sum(len(v) for v in arcs.values())
+    return delays[scan_outputs[0]], scan_outputs[0], f"{count} arcs, {len(scan_inputs) + 1} scan inputs and {len(scan_outputs)} scan outputs timed"
+
+
 # SPEF
 
 def read_spef(path):
@@ -265,6 +370,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--facts", required=True)
+    parser.add_argument("--antenna", required=True)
     parser.add_argument("--signoff", default="signoff/prd.toml")
     parser.add_argument("--base-gds", required=True)
     parser.add_argument("--eco-gds", required=True)
@@ -275,6 +381,8 @@ def main():
     try:
         with open(arguments.facts) as facts_file:
             facts = json.load(facts_file)
+        with open(arguments.antenna) as antenna_file:
+            antenna = json.load(antenna_file)
         with open(arguments.signoff, "rb") as signoff:
             allowed = {"constant_output": [], "unread_input": []}
             for entry in tomllib.load(signoff).get("allow", []):
@@ -288,6 +396,7 @@ def main():
                          (("prd_base.gds", arguments.base_gds), ("prd_eco.gds", arguments.eco_gds))
                          if not filecmp.cmp(os.path.join(views, name), source, shallow=False)]),
         ("lef", lambda: check_lef(os.path.join(views, "prd.lef"), facts)),
+        ("antenna", lambda: check_antenna(os.path.join(views, "prd.lef"), facts, antenna)),
         ("spef", lambda: check_spef(views, facts)),
         ("netlist", lambda: check_netlists(views, facts)),
         ("sdc", lambda: check_sdc(views)),
@@ -314,6 +423,21 @@ def main():
         else:
             results["lib"] = "m_axis_tvalid from core_clk " + ", ".join(f"{c} {d:.3f} ns" for c, d in delays.items())
 
+    delays = {}
+    for corner in CORNERS:
+        try:
+            outcome = check_shift_liberty(corner, os.path.join(views, f"prd_shift_{corner}.lib"), facts)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            fail(f"lib shift {corner}", f"can't run: {error}")
+            continue
+        if outcome:
+            delays[corner], port, results[f"lib shift {corner}"] = outcome
+    if len(delays) == 3:
+        if None in delays.values() or not delays["fast"] < delays["typ"] < delays["slow"]:
+            fail("lib shift", f"{port} clock-to-output is not fastest at fast and slowest at slow: {delays}")
+        else:
+            results["lib shift"] = f"{port} clock-to-output " + ", ".join(f"{c} {d:.3f} ns" for c, d in delays.items())
+
     for view, result in results.items():
         if isinstance(result, str):
             print(f"{view}: {result}")
@@ -332,6 +456,7 @@ def main():
                {"file": "prd_pg.v", "view": "netlist with supplies", "kit": kits["eco"]}]
     for corner in CORNERS:
         entries.append({"file": f"prd_{corner}.lib", "view": "timing model", "corner": corner, "mode": "func", "kit": kits["eco"]})
+        entries.append({"file": f"prd_shift_{corner}.lib", "view": "timing model", "corner": corner, "mode": "shift", "kit": kits["eco"]})
         entries.append({"file": f"prd_{corner}.spef", "view": "parasitics", "corner": corner, "kit": kits["eco"]})
     for mode in MODE_CLOCKS:
         entries.append({"file": f"prd_{mode}.sdc", "view": "constraints", "mode": mode, "kit": kits["eco"]})

@@ -49,12 +49,13 @@ report_worst_slack -min -digits 3
 set insertion_limit 2.7
 set skew_limit 0.6
 
-# Late arrival of the active (rising) edge at a clock pin, less the time of the
-# source edge that causes it: {clock insertion_ns} for every clock that reaches it.
-proc insertion { pin } {
+# Late (or early) arrival of the active (rising) edge at a clock pin, less the
+# time of the source edge that causes it: {clock {insertion_ns source_edge}}
+# for every clock that reaches it.
+proc insertion { pin { limit max } } {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $limit]
   while { [$paths has_next] } {
     set path [$paths next]
     if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
@@ -62,12 +63,22 @@ proc insertion { pin } {
     }
     set source [expr { $mark == "^" ? "rise" : "fall" }]
     set delay [expr { ([$path arrival] - [[sta::find_clock $clock] time $source]) * 1e9 }]
-    if { ![dict exists $found $clock] || $delay > [dict get $found $clock] } {
-      dict set found $clock $delay
+    if { ![dict exists $found $clock] || ($limit == "max" ? $delay > [lindex [dict get $found $clock] 0] :
+                                                          $delay < [lindex [dict get $found $clock] 0]) } {
+      dict set found $clock [list $delay $source]
     }
   }
   $paths finish
   return $found
+}
+
+proc leaf_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other getIoType] == "OUTPUT" } {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
 }
 
 # sinks: register clock pins, clock-gate clock pins and macro clock pins
@@ -90,7 +101,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     if { [regexp $pattern $pin_name] && [$iterm getNet] != "NULL" } {
-      lappend sinks [list $kind [sta::find_pin "[$inst getName]/$pin_name"]]
+      set skewed [expr { $kind == "register" && [regexp {^prd_skew_} [leaf_driver $iterm]] }]
+      lappend sinks [list $kind [sta::find_pin "[$inst getName]/$pin_name"] $skewed]
     }
   }
 }
@@ -100,18 +112,31 @@ set report {}
 foreach clock {core_clk fe_clk} {
   set count [dict create register 0 gate 0 macro 0]
   set spread [dict create]
+  set groups [dict create]
+  set earliest [dict create]
   set minimum {}
   set maximum {}
   set sum 0.0
   set total 0
   foreach sink $sinks {
-    lassign $sink kind pin
+    lassign $sink kind pin skewed
     set delays [insertion $pin]
     if { ![dict exists $delays $clock] } {
       continue
     }
-    set delay [dict get $delays $clock]
+    lassign [dict get $delays $clock] delay edge
+    set early [lindex [dict get [insertion $pin min] $clock] 0]
+    dict lappend earliest $kind $early
     dict incr count $kind
+    # finer groups of the registers, for comparison with other skew figures
+    if { $kind == "register" } {
+      set group [expr { $skewed ? "skewed" : ($edge == "fall" ? "falling" : "rising") }]
+      if { ![dict exists $groups $group] } {
+        dict set groups $group [list $delay $delay 0]
+      }
+      lassign [dict get $groups $group] low high number
+      dict set groups $group [list [expr { min($low, $delay) }] [expr { max($high, $delay) }] [incr number]]
+    }
     if { ![dict exists $spread $kind] } {
       dict set spread $kind [list $delay $delay]
     }
@@ -157,6 +182,15 @@ foreach clock {core_clk fe_clk} {
   set sink_latest [tcl::mathfunc::max {*}$flops]
   set sink_skew [expr { $sink_latest - [tcl::mathfunc::min {*}$flops] }]
   puts [format "  skew over registers and macros %.3f ns" $sink_skew]
+  dict for {group range} $groups {
+    puts [format "  registers, %-7s %5d: %.3f to %.3f ns" $group [lindex $range 2] [lindex $range 0] [lindex $range 1]]
+  }
+  # early arrivals, for comparison with figures that take the earliest sink's
+  # early arrival against the latest sink's late one
+  set early_flops [concat {*}[lmap kind {register macro} { expr { [dict exists $earliest $kind] ? [dict get $earliest $kind] : {} } }]]
+  set early_all [concat {*}[dict values $earliest]]
+  puts [format "  early to late over registers and macros %.3f ns, over every sink %.3f ns" \
+    [expr { $sink_latest - [tcl::mathfunc::min {*}$early_flops] }] [expr { [lindex $maximum 0] - [tcl::mathfunc::min {*}$early_all] }]]
   if { $clock == "core_clk" } {
     set ok [expr { $sink_latest <= $insertion_limit && $sink_skew <= $skew_limit }]
     puts [format "%s %s_%s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), registers and macro pins" \
@@ -166,6 +200,7 @@ foreach clock {core_clk fe_clk} {
     }
   }
 }
+
 if { $failures } {
   exit 1
 }

@@ -12,6 +12,9 @@ MACRO prd
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.3960 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.4264 ;
     PORT
       LAYER Metal2 ;
         RECT  50 0 50.2 0.72 ;
@@ -20,6 +23,9 @@ MACRO prd
   PIN fe_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.2160 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.4264 ;
     PORT
       LAYER Metal2 ;
         RECT  20 0 20.2 0.72 ;
@@ -28,6 +34,8 @@ MACRO prd
   PIN m_axis_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.5840 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.2000 ;
     PORT
       LAYER Metal3 ;
         RECT  99.28 40 100 40.2 ;
@@ -41,6 +49,40 @@ MACRO prd
         RECT  0 40 0.72 40.2 ;
     END
   END s_axis_tvalid
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.5040 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.1885 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.2132 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  55 0 55.2 0.72 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.3240 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.2132 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  57 0 57.2 0.72 ;
+    END
+  END scan_in[0]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.2880 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.7086 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  59 0 59.2 0.72 ;
+    END
+  END scan_out[0]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
