@@ -862,6 +862,27 @@ routing stopped once in maze routing on a gated branch (GRT-0183), and every
 net with a rule has to be routed afresh when the routed database is opened
 in a session of its own (see Rerouting below).
 
+Clock buffers sized for their loads
+-----------------------------------
+
+The tree builder puts sg13g2_buf_16 on nearly every level, and each gate
+copy drives its cluster through an sg13g2_buf_8 (Clock tree above), while
+most of them drive a few gates or eight registers. In release 1.0 the two
+sizes drew 24.6 mW of the block's 107.4 mW, 15 mW of it inside the buffers.
+After the tree, flow/clock_sizing.tcl walks each clock from its port and
+gives every clock buffer the smallest size whose net keeps its slew within
+155 ps at the slow corner on placement parasitics, about 100 ps at typical
+against the 150 ps allowed. Walking from the root, a buffer sized later
+only unloads the nets above it. The balancing and useful-skew branches
+that follow are built on the sized tree.
+
+In run 43 the 1,334 tree and gate buffers became 757 sg13g2_buf_2, 367
+sg13g2_buf_4, 156 sg13g2_buf_8 and 54 sg13g2_buf_16. Sign-off's clock power
+fell from 26.7 to 16.0 mW and the block's from 107.4 to 96.5 mW, while the
+insertion delay rose from 1.733 to 2.036 ns, the skew over registers and
+macro pins from 0.458 to 0.548 ns, and setup slack fell from +0.174 to
++0.068 ns (runs/power_1.rst).
+
 Skew balancing and useful skew
 ------------------------------
 

@@ -24,6 +24,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -clk_nets {core_clk fe_clk}
 export PRD_GATE_BUFFER = sg13g2_buf_8
 
+# slew that each clock buffer is sized for after the tree, at the slow corner
+# on placement parasitics: about 100 ps at typical, where 150 ps is allowed
+export PRD_CLOCK_SLEW = 0.155
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree exists, and setup and hold are repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1

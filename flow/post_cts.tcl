@@ -4,6 +4,9 @@ source $::env(PRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_sizing.tcl
+estimate_parasitics -placement
+
 # far sinks
 # The tree builder left a few registers on upper tree nets, far from their
 # driver: in run 23 u_report.window_count[0]/CLK hung on a level-5 net that

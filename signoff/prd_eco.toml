@@ -104,3 +104,10 @@ scheme = "other"
 from = ["core_rst_n", "fe_rst_n", "s_axis_tdata", "s_axis_tlast", "s_axis_tuser", "s_axis_tvalid", "m_axis_tready"]
 modes = ["shift"]
 reason = "shift mode: test_mode bypasses the reset synchronizers so that the tester drives every register's reset from the port, and the tester holds the resets inactive and the stream inputs constant while it shifts and captures; scan data moves only through the chains"
+
+# Release 1.1 takes the block's power 10% below release 1.0 (108.1 mW on the
+# ECO database in run 41), because the payload's baseband chip carries
+# eight blocks.
+[[goal]]
+figure = "power_mw"
+max = 97.3
