@@ -287,3 +287,4 @@ include ci.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/views.mk
+include flow/power.mk

@@ -1,5 +1,5 @@
-Run 43: clock buffers sized for their loads
-===========================================
+Runs 43 and 44: clock buffers sized for their loads
+===================================================
 
 Release 1.0 draws 107.38 mW on its base (sign-off's power_mw, the workload
 at 120 MHz, typical corner; run 41, and run 42 to the last digit). Read from
@@ -121,8 +121,79 @@ extracted view at +0.068 ns. Smaller buffers spread the tree's arrivals:
 the registers came 1.574 to 2.036 ns at slow, and the skew target keeps
 0.05 ns. The fe_clk registers, which no target covers, spread 0.78 ns.
 
-Not run on this database: the rest of sign-off (function, logic, layout
-and decks), the ECO, the outline, TopMetal2 and scan-shift checks. The
-power goal of the base (96.6 mW) is met by 0.05 mW only, and the ECO
-database drew 0.75 mW more than the base in release 1.0, so the
-ECO's goal (97.3 mW) needs more than this change.
+The ECO
+-------
+
+Run 44, ``make eco`` on run 43's base, applied the kit update as in
+release 1.0.
+Setup began lower than on release 1.0's base (-0.252 ns against
+-0.126 ns), since the base has 0.1 ns less margin, and one pass met the
+flow's extracted view with more instances changed::
+
+    [INFO FLW-0971] ECO pass 1, before, func: setup -0.252, hold -0.033, tns -3.97, slew 0, cap 4
+    [INFO FLW-0984] ECO pass 1, legalized: 205 added, 0 removed, 415 resized, 0 moved, 620 of 54401 base instances changed (1.14%)
+    [INFO FLW-0971] ECO pass 2, before, func: setup 0.034, hold 0.073, tns 0.00, slew 0, cap 0
+
+``signoff run signoff/prd_eco.toml --only clocks,power,slack,electrical``
+passed, and ``make eco-checks`` passed (0 withdrawn cells, 621 of 54,401
+base instances changed, 1.14%, no macro moved)::
+
+    figures: power_mw=97.301 period_ns=8.333 setup_slack_ns=0.033984 hold_slack_ns=0.010625
+
+.. list-table:: ECO database by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Run 44
+   * - SRAM macros
+     - 38.22
+   * - Scan flops
+     - 29.97
+   * - Clock buffers
+     - 13.42
+   * - Clock gates
+     - 2.60
+   * - Other buffers
+     - 4.06
+   * - Other logic
+     - 9.04
+   * - Total (sign-off's power_mw; release 1.0: 108.13)
+     - 97.30
+
+Run 41's instance table of the ECO was not kept, so its groups are not
+given. On the ECO the own clock-tree check reads 2.090 ns of insertion and
+0.556 ns of skew over registers and macros at slow; sign-off's clock slew at
+typical is 122.4 ps.
+
+Where it stands
+---------------
+
+The base's goal (96.6 mW) is met by 0.05 mW, and the ECO's (97.3 mW) is
+missed by 0.001 mW (run 44). Neither margin survives a change of the flow, so the
+recovery goes on before a full sign-off. Not run on these databases: the
+rest of sign-off (function, logic, layout and decks), the outline,
+TopMetal2 and scan-shift checks, the views.
+
+The next candidates, by size: the 166 balancing and useful-skew buffers,
+all sg13g2_buf_8 and nearly all driving a cluster of eight registers alone
+(about 1 mW inside the cells), which can be sized for their load like the
+gate drivers once their delay is built; the 79 sg13g2_buf_16 left on the
+tree (2.7 mW); drivers that the repairs upsized on paths with margin, in the
+ECO; and a smaller set of RTL clock gates than attempt 2's
+(runs/power_2.rst).
+
+Power estimate
+--------------
+
+``make power-estimate POWER_STAGE=STAGE`` simulates the workload on a
+stage's netlist (Verilator, cell models from the typical Liberty), writes a
+SAIF and reports power on that stage's database with OpenROAD, with tables
+by group, by unit and by flop. On run 42's 6_final it gave 106.60 mW
+against sign-off's 107.38 mW, and 105.00 mW on its 4_cts. An estimate takes
+about 50 minutes, 85% of it in writing the SAIF; ``--saif`` reuses one in
+under a minute. ``make power-estimate-selftest`` failed a SAIF that
+annotates nothing and a bench run that fails::
+
+    FAIL annotation: the SAIF gives the activity of 0.0% of the pins, under 95%
+    FAIL bench: BENCH FAIL none: no test named none
+    power-estimate failed the empty SAIF and the failing bench run
