@@ -1,29 +1,29 @@
 name,figure,value
 prd,bench_sweep_cycles,2.36686e+06
-prd,cell_area_um2,916441
+prd,cell_area_um2,916374
 prd,core_area_um2,3.16655e+06
 prd,die_area_um2,3.38849e+06
-prd,excepted_endpoints,13695
+prd,excepted_endpoints,13740
 prd,exceptions,15
-prd,hold_slack_ns,0.088164
+prd,hold_slack_ns,0.057084
 prd,max_delays_ns,8
 prd,period_ns,8.333
-prd,power_mw,96.5463
-prd,setup_slack_ns,0.067938
+prd,power_mw,96.1411
+prd,setup_slack_ns,0.235053
 prd,synth_cells,84496
-prd,timed_endpoints,50879
-prd,wire_length_um,3.3854e+06
+prd,timed_endpoints,50927
+prd,wire_length_um,3.43567e+06
 prd_eco,bench_sweep_cycles,2.36686e+06
-prd_eco,cell_area_um2,904756
+prd_eco,cell_area_um2,904547
 prd_eco,core_area_um2,3.16655e+06
 prd_eco,die_area_um2,3.38849e+06
-prd_eco,excepted_endpoints,13695
+prd_eco,excepted_endpoints,13740
 prd_eco,exceptions,15
-prd_eco,hold_slack_ns,0.013328
+prd_eco,hold_slack_ns,0.045606
 prd_eco,max_delays_ns,8
 prd_eco,period_ns,8.333
-prd_eco,power_mw,96.7717
-prd_eco,setup_slack_ns,0.024833
+prd_eco,power_mw,96.3863
+prd_eco,setup_slack_ns,0.048462
 prd_eco,synth_cells,84496
-prd_eco,timed_endpoints,50879
-prd_eco,wire_length_um,3.38779e+06
+prd_eco,timed_endpoints,50927
+prd_eco,wire_length_um,3.4381e+06
