@@ -1,4 +1,5 @@
-# Pin corridors, after detailed routing
+# Pin corridors, after detailed routing (the ECO's measuring session,
+# eco/eco.tcl)
 # A port whose cells' diffusion (an input's diode, an output's driver) joins
 # the pin only through layers above the pin's layer breaks the abstract's
 # antenna rules (doc/integration.rst, Antennas): a top gate or driver on that
@@ -16,10 +17,14 @@
 # the ports that the last one pushed out, with every earlier corridor kept,
 # and the obstructions go once the rounds end.
 #
-# On run 51's routed base (runs/handoff_2.rst), one round took the seven
-# ports to three, with a micron of margin four stayed; a second round with
-# every corridor kept left two, where a port buffer stands off its pin's
-# track and its wire must cross its neighbours' Metal2 wires.
+# On a copy of run 51's routed base (runs/handoff_2.rst), one round took the
+# seven ports to three, with a micron of margin four stayed; a second round
+# with every corridor kept left two, where a port buffer stands off its
+# pin's track and its wire must cross its neighbours' Metal2 wires. In run
+# 53's ECO one round took the seven to three (scan_in[2], scan_out[2],
+# scan_out[6]). In a session where the router had run before, the corridors
+# changed nothing (run 53's base, three rounds), so they run where the
+# router starts fresh.
 proc ::prd_pin_corridors { label rounds } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -87,6 +87,10 @@ if { $::env(PRD_ECO_PASSES) > 0 } {
   source $::env(FLOW_DIR)/eco.tcl
 }
 
-# port nets that join their cells above the pin's layer, routed again in
-# corridors (flow/pin_corridors.tcl)
-prd_pin_corridors route $::env(PRD_PIN_CORRIDOR_ROUNDS)
+# The pin corridors (flow/pin_corridors.tcl) run in the ECO's measuring
+# session, not here: in run 53 they ran at this point, three rounds, and the
+# same seven ports came out above their layer each time, with few
+# violations against the obstructions: the router of this session had run
+# before, and it seems not to read obstructions made after its first run
+# (not traced further). The ECO's session starts fresh, and there one round
+# took the seven to three.
