@@ -10,23 +10,21 @@ and no sg13g2_mux2_1, and its wires carry 8% more capacitance
 (Patchouli-PRD preamble detector: ECO, Kit update). The base layout is
 delivered as well, for reference.
 
-This document describes release 1.1. Figures marked "run 45" were
-measured on views written by ``make views`` from the ECO database of run 45,
-the kit update with power recovery on run 43's base, whose base database is
-the one that release 1.1's sign-off (run 46) rebuilt (runs/power_3.rst);
-every check of eco/views_check.py passed on them. Release 1.0's views
-(ECO 3, runs/eco_3.rst) differ: the clock buffers of release 1.1 are sized
-for their loads and the ECO sizes down cells with margin, so insertion
-delays, clock-to-output times and the antenna figures of the clock pins
-changed. Figures marked "run 23" were measured on views of run 23's base
-database, an earlier layout of the same outline and pins, with the updated
-Liberty and extraction rules.
-
-The sections Antennas, Clocks and Resets also describe the port cells,
-reset trees and antenna rules of the work toward release 1.2, with figures
-of run 49's databases, which are not signed off (runs/handoff_2.rst).
-Until release 1.2 is declared, the views to integrate are release 1.1's,
-and their pins need the protection that the end of Antennas describes.
+This document describes release 1.2. Its views are written by ``make
+views`` from the ECO database of run 52, ``make signoff`` of commit 6c849b5
+(runs/handoff_2.rst), and both of its databases are signed off. Every check
+of eco/views_check.py passed on them except the two antenna rules of
+Antennas, which seven pins break and signoff/pending lists; the check
+therefore wrote no manifest, and the top must protect those seven pins
+itself. Figures marked "run 45" or "run 46" are release 1.1's, from the
+ECO database of run 45 (the kit update with power recovery on run 43's
+base, which release 1.1's sign-off, run 46, rebuilt byte for byte;
+runs/power_3.rst). Release 1.2 changes the port cells, the reset trees and
+the clock tree's balancing branches, so its insertion delays,
+clock-to-output times and antenna figures differ from release 1.1's where
+the sections below give both. Figures marked "run 23" were measured on
+views of run 23's base database, an earlier layout of the same outline and
+pins, with the updated Liberty and extraction rules.
 
 Views
 =====
@@ -257,7 +255,7 @@ figures, and it prints the input with the least room and the outputs
 counted by pin layer and join layer. Inputs that reach no gate in the
 block (``s_axis_tdata[63:60]``) carry ``ANTENNAGATEAREA 0`` and are not
 held to rule 1, because no gate of the block is exposed on them. Their
-metal (7.0 um2 at most on run 49) is added to the top's gates by the
+metal (7.0 um2 at most on run 52) is added to the top's gates by the
 top's own check.
 
 The block is built to meet both rules with its port cells at the pins: a
@@ -279,7 +277,7 @@ leaves three quarters of the ratio for the top's wire on that gate. An
 input with a diode at its own layer brings the diode's credit to every
 gate on the net.
 
-.. list-table:: Antenna figures of run 49's base database
+.. list-table:: Antenna figures of release 1.2's abstract (run 52's ECO database)
    :header-rows: 1
 
    * - Figure
@@ -290,31 +288,37 @@ gate on the net.
      - 2.0154 um2 (one sg13g2_antennanp) or more
    * - Input without it (rule 1 broken)
      - ``fe_clk``
-     - ratio 655 (615.03 um2 on a 0.9386 um2 gate), limit 50
+     - ratio 660 (619.83 um2 on a 0.9386 um2 gate), limit 50
    * - Largest gate area on an input
      - ``core_clk``
      - 1.04 um2
    * - Largest metal area
      - ``fe_clk``
-     - 615.03 um2
+     - 619.83 um2
    * - Outputs joined at their pin's layer
-     - 68 of 75
-     - 3 of 8 on Metal2, 65 of 67 on Metal3
+     - 69 of 75
+     - 3 of 8 on Metal2, 66 of 67 on Metal3
    * - Outputs joined above it (rule 2 broken)
      - ``scan_out[2]``, ``[3]``, ``[4]``, ``[5]``, ``[7]``,
-       ``m_axis_tdata[58]``, ``s_axis_tready``
+       ``s_axis_tready``
      - joined at Metal3 or Metal4
    * - Smallest diffusion area on an output
      - ``m_axis_tdata[62:57]``
      - 0.2992 um2 (sg13g2_tielo)
    * - Largest ratio of cut to gate area
-     - ``s_axis_tdata[54]``
-     - 1.32 on Via2, against 20
+     - ``s_axis_tuser[1]``
+     - 0.85 on Via2, against 20
 
-The eight pins that break a rule are listed in signoff/pending. Until they
+The seven pins that break a rule are listed in signoff/pending. Until they
 are met, a top must protect them as for release 1.1: a diode beside the
-top's gate on each of the seven outputs wherever its own metal below the
-join layer exceeds the plain ratio, and a diode beside ``fe_clk``.
+top's gate on each of the six outputs wherever its own metal below the
+join layer exceeds the plain ratio, and a diode beside ``fe_clk``. The
+unread inputs ``s_axis_tdata[63:60]`` bring at most 7.0 um2 of metal.
+
+The flow beyond release 1.2 routes such pin nets again in corridors in the
+ECO (flow/pin_corridors.tcl); on run 53's ECO database that left
+``scan_in[2]`` (ratio 55), ``scan_out[2]`` and ``scan_out[6]``, and no
+views were built from it (runs/handoff_2.rst).
 
 Cut areas are held to no rule of the abstract. The top's check holds
 them to the kit's ratio of 20 on each via layer, and the table gives the
@@ -355,42 +359,54 @@ corner. A clock gate is a node of the tree, and its enable timing is covered
 by sign-off's gating checks, so the gates' clock pins are not counted in the
 target.
 
-.. list-table:: Clock figures of release 1.1 at the slow corner with max RC (ns, databases of run 46)
+.. list-table:: Clock figures at the slow corner with max RC (ns; release 1.1: run 46, release 1.2: run 52)
    :header-rows: 1
 
    * - Figure
      - Clock pins
      - Arrivals
-     - Base
-     - ECO
+     - 1.1 base
+     - 1.1 ECO
+     - 1.2 base
+     - 1.2 ECO
    * - Insertion delay target (at most 2.7)
      - core_clk registers and macros (6,322)
      - latest late arrival
      - 2.115
      - 2.178
+     - 2.201
+     - 2.275
    * - Skew target (at most 0.6)
      - core_clk registers and macros (6,322)
      - spread of late arrivals
      - 0.567
      - 0.577
+     - 0.578
+     - 0.599
    * - Every-sink figure of the check
      - core_clk registers, macros and clock gates (7,097)
      - earliest early to latest late arrival
      - 0.957
      - 0.983
+     - 1.031
+     - 1.068
    * - fe_clk spread, not a target
      - fe_clk registers (523)
      - spread of late arrivals
      - 0.816
      - 0.852
+     - 0.808
+     - 0.843
    * - Sign-off's ``clock_skew_ns``
      - registers of core_clk and fe_clk together (6,835)
      - spread of arrivals without derate
      - 1.007
      - 1.049
+     - 1.084
+     - 1.128
 
-Sign-off's figure spans both trees. Its earliest pin is an fe_clk FIFO
-register (``u_ingress.g_entry[6].word[0]`` on the base and
+Sign-off's figure spans both trees. On release 1.1 its earliest pin is an
+fe_clk FIFO register (``u_ingress.g_entry[6].word[0]`` on the base and
 ``u_ingress.g_entry[2].word[6]`` on the ECO, at 1.008 and 1.025 ns), and
 its latest is the core_clk tone read-data register
 ``u_tone_buffer.read_data[108]`` (2.015 and 2.075 ns). It therefore gives
@@ -400,7 +416,12 @@ spread 0.459 and 0.473 ns. In ``shift`` one tester clock drives both ports,
 and the paths between the two trees are timed by sign-off's setup and hold
 checks in that mode. On release 1.0's databases the same definition gives
 sign-off's 0.773 and 0.802 ns, while the skew target read 0.455 and
-0.461 ns.
+0.461 ns. On release 1.2's databases (run 52) the check's report mode
+(``CHECK_REPORT=skew``) gives sign-off's 1.084 and 1.128 ns on the same
+set, from the fe_clk FIFO register ``u_ingress.g_entry[2].word[61]`` (1.012
+and 1.039 ns) to the core_clk register ``g_lane[1].u_lane.s7_q_cross[12]``
+(2.096 and 2.167 ns), which hangs on a useful-skew branch; over the core_clk
+registers alone those arrivals spread 0.527 and 0.554 ns.
 
 Run 46's own checks read the typical extraction at both corners and gave
 0.548 and 0.556 ns of skew, with insertion delays of 2.036 and 2.093 ns.
@@ -420,7 +441,7 @@ builder reads to balance its sinks against the block. Its clock-to-output
 arcs and input checks count from the clock pins, so they already hold the
 block's insertion delay.
 
-.. list-table:: Timing model of run 45 (ns, outputs at 20 fF; eco/model_table.py)
+.. list-table:: Timing model of run 52 (ns, outputs at 20 fF; eco/model_table.py)
    :header-rows: 1
 
    * - Figure
@@ -428,29 +449,29 @@ block's insertion delay.
      - typ
      - fast
    * - core_clk insertion delay, earliest to latest sink
-     - 1.38 to 1.95
-     - 0.91 to 1.26
-     - 0.60 to 0.87
+     - 1.42 to 2.05
+     - 0.91 to 1.29
+     - 0.61 to 0.89
    * - fe_clk insertion delay, earliest to latest sink
-     - 0.82 to 1.69
-     - 0.54 to 1.08
-     - 0.37 to 0.73
+     - 0.83 to 1.69
+     - 0.54 to 1.09
+     - 0.37 to 0.75
    * - Report outputs, clock-to-output from core_clk
-     - 2.11 to 3.25
-     - 1.35 to 2.00
-     - 0.91 to 1.27
+     - 2.10 to 3.62
+     - 1.34 to 2.21
+     - 0.90 to 1.39
    * - ``m_axis_tready`` setup and hold against core_clk
-     - 2.32, 1.19
-     - 1.23, 0.70
-     - 0.68, 0.45
+     - 2.06, 1.06
+     - 1.11, 0.63
+     - 0.63, 0.39
    * - ``s_axis_tready``, clock-to-output from fe_clk
-     - 3.24 to 3.26
-     - 2.01 to 2.02
-     - 1.31 to 1.33
+     - 3.21 to 3.26
+     - 2.00 to 2.03
+     - 1.32 to 1.34
    * - Ingress inputs, worst setup and hold against fe_clk
-     - 3.04, 0.50
-     - 1.75, 0.33
-     - 1.04, 0.23
+     - 3.24, 0.50
+     - 1.85, 0.33
+     - 1.09, 0.23
 
 Resets
 ======
@@ -478,25 +499,28 @@ later. In ``test_mode`` each reset port drives its trees through the
 synchronizer's bypass, and the registers see the port's edge within the
 8.0 ns bound that both constraint files put on the reset ports.
 
-.. list-table:: Reset release on the base database of run 49 (release 1.1: run 46)
+.. list-table:: Reset release on the base database (release 1.1: run 46; release 1.2: run 52)
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Run 49
+     - Release 1.2
    * - ``rst_n`` released at the core_clk registers after the core_clk edge
        at the port (``func``, slow)
      - 4.72 to 7.70 ns
-     - 3.49 to 4.07 ns
+     - 4.44 to 6.24 ns
    * - Recovery slack of that release
      - 1.71 ns
-     - 5.23 ns
+     - 3.23 ns
    * - ``core_rst_n`` to the last core_clk register (``shift``, slow)
      - 5.51 ns
-     - 2.66 ns
+     - 4.86 ns
    * - ``fe_rst_n`` to the last fe_clk register (``shift``, slow)
      - 1.13 ns
-     - 1.68 ns
+     - 1.69 ns
+
+On the ECO database of release 1.2 the same figures are 4.58 to 6.49 ns,
+3.05 ns, 5.10 ns and 1.75 ns.
 
 Supply
 ======
@@ -552,7 +576,7 @@ waveform, and each clock pin carries the insertion delay and arcs of its
 own registers. The top must drive both pins from the one tester clock, as
 prd_shift.sdc does.
 
-.. list-table:: Shift-mode timing model of run 45 (ns, outputs at 20 fF; eco/model_table.py)
+.. list-table:: Shift-mode timing model of run 52 (ns, outputs at 20 fF; eco/model_table.py)
    :header-rows: 1
 
    * - Figure
@@ -560,17 +584,17 @@ prd_shift.sdc does.
      - typ
      - fast
    * - ``scan_in``, worst setup and hold
-     - 0.01, 1.21
-     - -0.09, 0.81
-     - -0.12, 0.56
+     - -0.28, 1.21
+     - -0.22, 0.81
+     - -0.16, 0.57
    * - ``scan_en``, worst setup and hold
-     - 7.15, -0.24
-     - 4.01, -0.04
-     - 2.22, 0.04
+     - 7.09, -0.25
+     - 3.99, -0.04
+     - 2.23, 0.03
    * - ``scan_out``, clock-to-output
-     - 1.67 to 3.03
-     - 1.07 to 1.90
-     - 0.72 to 1.24
+     - 2.12 to 3.61
+     - 1.31 to 2.22
+     - 0.86 to 1.44
 
 Timing model
 ============

@@ -735,16 +735,16 @@ them as chains of sg13g2_buf_2. The figures below are measured by
 scripts/check_resets.tcl on the base databases with parasitics extracted
 from the routed layout (slow corner, ``func``; removal at the fast corner).
 
-.. list-table:: Reset trees on the base database (run 46 for release 1.1; run 49)
+.. list-table:: Reset trees on the base database (release 1.1: run 46; release 1.2: run 52)
    :header-rows: 1
 
    * - Figure
      - ``rst_n``, release 1.1
-     - ``rst_n``, run 49
+     - ``rst_n``, release 1.2
      - ``rst_fall_n``, release 1.1
-     - ``rst_fall_n``, run 49
+     - ``rst_fall_n``, release 1.2
      - ``fe_reset_n``, release 1.1
-     - ``fe_reset_n``, run 49
+     - ``fe_reset_n``, release 1.2
    * - Register resets
      - 6,092
      - 6,092
@@ -754,11 +754,11 @@ from the routed layout (slow corner, ``func``; removal at the fast corner).
      - 15
    * - Buffers
      - 1,075
-     - 903 (901 of the tree)
+     - 1,043 (all of the tree)
      - 41
-     - 40
+     - 50
      - 2
-     - 4
+     - 5
    * - Buffers on the longest branch
      - 11
      - 7
@@ -768,37 +768,42 @@ from the routed layout (slow corner, ``func``; removal at the fast corner).
      - 3
    * - Largest slew at any pin of the tree
      - 1.13 ns
-     - 0.46 ns
+     - 0.67 ns
      - 1.13 ns
-     - 0.34 ns
+     - 0.70 ns
      - 0.19 ns
      - 0.14 ns
    * - Release after the synchronizer's clock pin, first to last register
      - 2.90 to 5.88 ns
-     - 1.64 to 2.22 ns
+     - 2.60 to 4.40 ns
      - 1.61 to 4.83 ns
-     - 1.61 to 1.72 ns
+     - 2.48 to 3.07 ns
      - 0.88 to 0.90 ns
-     - 1.00 to 1.02 ns
+     - 1.14 to 1.16 ns
    * - Worst recovery slack
      - 1.71 ns
-     - 5.23 ns
+     - 3.23 ns
      - 2.87 ns
-     - 5.93 ns
+     - 4.43 ns
      - 31.14 ns
-     - 31.04 ns
+     - 30.89 ns
    * - Worst removal slack, fast corner
      - 0.84 ns
-     - 0.44 ns
+     - 0.80 ns
      - 0.53 ns
-     - 0.39 ns
+     - 0.65 ns
      - 0.33 ns
-     - 0.38 ns
+     - 0.41 ns
 
 Run 49 built its trees with eight loads a buffer. Two of its leaf nets were
 given an antenna diode by the routing and then split by repair_design, whose
 two fanout buffers stand outside the tree (the check fails them), so the
-trees now take seven loads a buffer.
+trees now take seven loads a buffer. Run 49's trees of eight released
+``rst_n`` over 1.64 to 2.22 ns with 0.46 ns of slew and 5.23 ns of recovery
+slack; run 52's trees of seven spread the release over 1.8 ns, with more
+slew, and keep 3.23 ns of recovery slack. The ECO database of run 52 passes
+every rule too (``rst_n``: slew 0.71 ns, release 2.69 to 4.59 ns, recovery
+slack 3.05 ns, removal slack 2.33 ns at slow).
 
 ``rst_fall_n`` counts from the falling edge of core_clk and is checked
 against the next falling edge. ``make check-resets`` traces each tree from

@@ -337,3 +337,200 @@ rule 2 on six outputs (``s_axis_tready``, ``scan_out[2]``, ``[3]``,
 
 Both antenna rules stay listed in signoff/pending with these figures.
 
+
+Run 52
+------
+
+Run 52 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 6c849b5, started at 22:09 with an empty build folder (eight
+threads; another run shared the cores from 22:52 on). Its base is run 51's
+flow on the same inputs, and every stage log of the base repeats run 51's
+figures: the route repair and one ECO pass of the flow left the extracted
+view at setup +0.235 ns and shift hold +0.057 ns. The kit-update ECO passed
+its extracted view before its second pass, ran the power recovery there
+and measured after its third::
+
+    [INFO FLW-0988] ECO func setup: 0.003 before, 0.048 after
+    [INFO FLW-0988] ECO shift hold: -0.117 before, 0.046 after
+    [INFO FLW-0989] ECO: 197 hold buffers added, at {scan links} 2 {macro inputs} 0 crossings 51 other 107
+    [INFO FLW-0984] ECO against the base: 246 added, 0 removed, 2424 resized, 0 moved, 2670 of 54470 base instances changed (4.90%)
+
+Both sign-offs passed (build/signoff_base.log and the make log)::
+
+    PASS  power        4 of 4 items passed, 1524 s
+    PASS  drc          3 of 3 items passed, 5975 s
+    SIGNOFF PASS prd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 255 s
+    PASS  drc          3 of 3 items passed, 5286 s
+    SIGNOFF PASS prd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Run 52 against release 1.1 (run 46), sign-off's figures unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 base
+     - Run 52 base
+     - Release 1.1 ECO
+     - Run 52 ECO
+   * - Setup slack, core_clk, slow
+     - +0.068 ns
+     - +0.235 ns
+     - +0.025 ns
+     - +0.048 ns
+   * - Hold slack at fast, ``func``; ``shift``
+     - +0.088; +0.088 ns
+     - +0.085; +0.057 ns
+     - +0.076; +0.013 ns
+     - +0.061; +0.046 ns
+   * - Power, the workload at typical (goal)
+     - 96.546 mW (96.6)
+     - 96.141 mW (96.6)
+     - 96.772 mW (97.3)
+     - 96.386 mW (97.3)
+   * - Clock power
+     - \-
+     - 15.520 mW
+     - \-
+     - 15.845 mW
+   * - Static IR drop
+     - 0.069%
+     - 0.071% (0.85 mV)
+     - 0.074%
+     - 0.070% (0.84 mV)
+   * - Clock-pin slew at typical
+     - 115.7 ps
+     - 115.0 ps
+     - 121.5 ps
+     - 120.6 ps
+   * - Insertion and skew, registers and macro pins, own check at each
+       corner's RC, slow; fast
+     - 2.115 and 0.567 ns; 0.905 and 0.227 ns
+     - 2.201 and 0.578 ns; 0.922 and 0.226 ns
+     - 2.178 and 0.577 ns; 0.927 and 0.229 ns
+     - 2.275 and 0.599 ns; 0.935 and 0.221 ns
+   * - Sign-off's clock_skew_ns (both clocks, no bar)
+     - 1.007 ns
+     - 1.084 ns
+     - 1.049 ns
+     - 1.128 ns
+   * - Cell area; utilization
+     - 916,441 um2; 57.0%
+     - 916,374 um2; 57.0%
+     - 904,756 um2; 56.7%
+     - 904,547 um2; 56.6%
+   * - Hold buffers (own check)
+     - 356, 0.63%
+     - 361, 0.65%
+     - 549, 0.55%
+     - 558, 0.56%
+   * - ECO changes
+     - \-
+     - \-
+     - 2,658 of 54,401 (4.89%)
+     - 2,670 of 54,470 (4.90%), 0 moved, 0 withdrawn
+
+The base's power is 0.335 mW above run 49's renamed copy (95.806 mW),
+whose useful-skew branches were sized sg13g2_buf_2 and whose reset trees
+took eight loads a buffer; the goal keeps 0.459 mW. The ECO's skew, 0.599
+ns at slow over registers and macro pins, meets the limit of 0.6 ns by
+1 ps: the latest ECO register comes at 2.275 ns, and the useful-skew
+branches at sg13g2_buf_8 hold it there (run 49, with them sized: 2.239 and
+0.606 ns).
+
+scripts/check_resets.tcl passed every rule on both databases, at slow and
+fast, in both modes. ``rst_n`` on the ECO: 6,092 sinks, 1,043 tree buffers
+and none outside the tree, depth 7, largest slew 0.71 ns at slow (0.35 ns
+at fast), released 4.58 to 6.49 ns after the core_clk edge at the port,
+recovery slack 3.05 ns and removal slack 2.33 ns at slow; in ``shift`` the
+port's edge reaches the last register 5.10 ns later, 2.56 ns inside the
+8.0 ns bound. The trees at seven loads a buffer release over 1.90 ns,
+against 0.58 ns in run 49's trees of eight (recovery 5.23 ns there).
+
+The abstract's antenna rules on the ECO database (flow/pin_joins.py, and
+eco/views_check.py on the views) read as on run 51's base: ``fe_clk``
+breaks rule 1 (619.83 um2 of metal on 0.9386 um2 of gate, ratio 660), and
+six outputs break rule 2 (``s_axis_tready``, ``scan_out[2]``, ``[3]``,
+``[4]``, ``[5]``, ``[7]``).
+Pin corridors on run 51's routed base
+-------------------------------------
+
+A fourth attempt at both rules works on the routed database, after the
+repairs: flow/pin_joins.py lists the ports whose diode or driver joins the
+pin only above the pin's layer (the layers that eco/views_check.py judges),
+and flow/pin_corridors.tcl puts obstructions on every routing layer above
+the pin's between each such pin and its cells, removes that net's wire and
+routes it again (incremental global route, detailed route, antenna repair),
+then takes the obstructions away. Other nets in a corridor leave it, since
+the router mends their violations against the obstructions in the same
+pass. Three trials on copies of run 51's 5_2_route.odb, four threads, each
+detailed route about six minutes and ending with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Ports that join above the pin's layer
+   * - run 51 as routed
+     - 7: ``fe_clk`` (rule 1), ``s_axis_tready``, ``scan_out[2]``, ``[3]``,
+       ``[4]``, ``[5]``, ``[7]``
+   * - one round, corridors 1 um past pin and cells
+     - 4: ``fe_clk``, ``scan_out[2]``, ``[5]``, ``[7]``; each left its
+       corridor by less than a micron on Metal2 and climbed outside it
+   * - one round, 5 um
+     - 3: ``scan_in[2]``, ``scan_out[2]``, ``scan_out[6]``; six of the
+       seven are met, ``scan_out[2]`` climbs above its corridor, and two
+       neighbours that the router pushed out of the corridors climb
+       instead
+   * - second round on those three, every corridor kept
+     - 2: ``scan_in[2]``, ``scan_out[2]``
+
+The two that stay are where a port buffer does not stand under its pin's
+track: a hold buffer on ``scan_in[2]``'s net (hold8861, in the first row)
+pushed the buffers of ``scan_out[5]`` and ``scan_out[2]`` 3.9 and 5.8 um
+along the edge in legalization, since port buffers stay PLACED. Their
+wires must then cross their neighbours' Metal2 wires, and with Metal1 out
+of the routing layers that needs Metal3. The hold buffer comes from the
+global-route stage: at 4_1_cts.odb both port buffers stood under their
+pins' tracks (x = 1088.16 and 1085.28 um), at 5_1_grt.odb they stood at
+1093.92 and 1081.44 um beside hold8861.
+
+Run 53
+------
+
+Run 53 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+bd0f407, run 52's commit with the corridors (up to three rounds after the
+base's route repair, and one round in the ECO's measuring session), the
+change that main holds as 67d1f97,
+started at 22:52 beside run 52. Its base repeated run 52's up to the
+corridors. There the three rounds changed nothing: each found the same
+seven ports, and each detailed route ended with a handful of violations,
+where the obstructions should have made hundreds, so the router of that
+session, which had run before, seems not to have read them (not traced
+further)::
+
+    [INFO FLW-1022] route, round 3: 7 ports routed again in corridors
+    [WARNING FLW-1023] route: 7 ports still join their cells above the pin's layer after 3 rounds, first fe_clk
+
+The ECO's measuring session starts fresh, and its one round took the
+seven to three, as the trial on run 51's copy did::
+
+    [INFO FLW-1022] eco, round 1: 7 ports routed again in corridors
+    [WARNING FLW-1023] eco: 3 ports still join their cells above the pin's layer after 1 rounds, first scan_in[2]
+    [INFO FLW-0988] ECO func setup: 0.003 before, 0.057 after
+    [INFO FLW-0988] ECO shift hold: -0.109 before, 0.052 after
+    [INFO FLW-0984] ECO against the base: 244 added, 0 removed, 2426 resized, 0 moved, 2670 of 54470 base instances changed (4.90%)
+
+On its 6_1_fill.odb (flow/pin_joins.py), ``fe_clk`` joins its diode at its
+pin's layer, and ``s_axis_tready`` and ``scan_out[3]``, ``[4]``, ``[5]``,
+``[7]`` join their drivers there. ``scan_in[2]`` now breaks rule 1 at a
+ratio of 55 (11.83 um2 of metal on 0.2132 um2 of gate, limit 50), and
+``scan_out[2]`` and ``scan_out[6]`` break rule 2 (joined at Metal3).
+Run 53 was stopped at 02:21, during its sign-offs, to give the cores to
+the release run of run 52: the base's sign-off had passed every check that
+it had finished (all but drc), and the ECO's had begun. Its figures are the
+flow's and flow/pin_joins.py's, not sign-off's, and no views were built.
+
+Main keeps the corridors in the ECO's measuring session only (90f8648),
+where the router starts fresh and the views' database is made; no run of
+main has built that yet. Holding the port buffers at their spots through
+the global-route stage's hold repair is the step left for the last three.

@@ -56,3 +56,6 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 49,handoff_2.rst,6_final ECO (make signoff of c397d2b; sign-off slack clocks electrical; power 96.072 mW on a renamed copy),0.111,0.00,0.228,0.050,,,,,,0,0,,2.239,0.606,,,
 50,handoff_2.rst,5_1_grt stopped (fe_clk port buffer on run 49's synthesis; hold repair RSZ-3009 at -0.883 ns in shift),,,,,,,,,,,,,,,,,
 51,handoff_2.rst,6_final base (main's flow of eb1f962 on run 49's synthesis; flow's extracted view; no sign-off),0.235,0.00,,0.057,,,,,,,,,2.201,0.578,,,
+52,handoff_2.rst,6_final base (make signoff of 6c849b5; sign-off; power 96.141 mW),0.235,0.00,0.289,0.057,,0,57.0,54463,916374,,,,2.201,0.578,361,0.65,
+52,handoff_2.rst,6_final ECO (make signoff of 6c849b5; sign-off; power 96.386 mW; 2670 of 54470 changed),0.048,0.00,0.249,0.046,,0,56.6,54709,904547,,0,,2.275,0.599,558,0.56,
+53,handoff_2.rst,6_1_fill ECO (bd0f407 with pin corridors; flow's extracted view; stopped before sign-off),0.057,0.00,,0.052,,,,,,,,,,,,,
