@@ -450,7 +450,32 @@ The abstract's antenna rules on the ECO database (flow/pin_joins.py, and
 eco/views_check.py on the views) read as on run 51's base: ``fe_clk``
 breaks rule 1 (619.83 um2 of metal on 0.9386 um2 of gate, ratio 660), and
 six outputs break rule 2 (``s_axis_tready``, ``scan_out[2]``, ``[3]``,
-``[4]``, ``[5]``, ``[7]``).
+``[4]``, ``[5]``, ``[7]``). The views check failed on those two rules and
+passed every other (``views: 2 checks failed``), so it wrote no manifest, and make signoff
+ended with an error for that alone::
+
+    FAIL antenna rule 1: 1 inputs without a diode at their pin's layer exceed a quarter of the cumulative ratio 200 (50) or lack figures, first fe_clk 660.37
+    FAIL antenna rule 2: 6 outputs join their driver's diffusion only above the pin's layer or not at all, first s_axis_tready (pin Metal3, joined at Metal4), ...
+    antenna rule 2: outputs by pin layer and join layer: 3 Metal2 joined at Metal2, 2 Metal2 joined at Metal3, 3 Metal2 joined at Metal4, 66 Metal3 joined at Metal3, 1 Metal3 joined at Metal4
+    views: 2 checks failed, no manifest written
+
+Commit fc95a10 adds run 52's figures to runs/signoff.csv and leaves those
+two rules alone in signoff/pending. ``signoff run signoff/prd_eco.toml
+--release -j 6`` in run 52's clone at fc95a10, on its ECO database, passed
+(the kit's extra DRC rules left out, as for release 1.1; both sign-offs of
+run 52 ran them)::
+
+    PASS  frozen       6 of 6 items passed, 204 s
+    PASS  slack        39 of 39 items passed, 925 s
+    PASS  drc          3 of 3 items passed, 1312 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  power        4 of 4 items passed, 1492 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.2 is declared at fc95a10. ``make ci`` passed on a clean clone of
+90f8648 with an empty HOME.
 Pin corridors on run 51's routed base
 -------------------------------------
 
