@@ -148,6 +148,15 @@ if { $pass == 1 } {
 } else {
   read_db $results/5_eco_[expr { $pass - 1 }].odb
   set block [ord::get_db_block]
+  # The passes reroute the nets of every cell that they resize, port
+  # buffers too, so the measuring session puts the port nets that join their
+  # cells above the pin's layer into corridors first, as the flow does after
+  # its detailed routing (flow/pin_corridors.tcl). One round: a second
+  # incremental global route in one session ended in a segmentation fault
+  # on run 16's database.
+  if { $pass > $passes } {
+    prd_pin_corridors eco 1
+  }
   set before [prd_route_cells]
   set view [prd_route_view eco_$pass]
 }

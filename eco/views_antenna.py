@@ -256,4 +256,5 @@ def main():
           f"largest metal area {max(metals)[0]:.4f} um2 on {max(metals)[1]}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -35,6 +35,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # back at the default width and left trunk nets open.
 export PRD_ECO_PASSES = 4
 
+# Port nets that join their cells' diffusion above the pin's layer are
+# routed again in corridors after the repairs (flow/pin_corridors.tcl): the
+# margin of the obstructions round each pin and its cells, um, and the rounds.
+# On run 51's routed base a micron of margin left four of seven such ports,
+# five microns three, and a second round two.
+export PRD_PIN_CORRIDOR_MARGIN = 5
+export PRD_PIN_CORRIDOR_ROUNDS = 3
+
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # rounds of repair and routing again, until the extracted view passes

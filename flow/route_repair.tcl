@@ -86,3 +86,7 @@ if { $round > $rounds && $::env(PRD_ECO_PASSES) == 0 } {
 if { $::env(PRD_ECO_PASSES) > 0 } {
   source $::env(FLOW_DIR)/eco.tcl
 }
+
+# port nets that join their cells above the pin's layer, routed again in
+# corridors (flow/pin_corridors.tcl)
+prd_pin_corridors route $::env(PRD_PIN_CORRIDOR_ROUNDS)

@@ -117,3 +117,5 @@ proc ::prd_route_again { before label } {
     detailed_route {*}$::all_args
   }
 }
+
+source $::env(FLOW_DIR)/pin_corridors.tcl
