@@ -337,3 +337,45 @@ rule 2 on six outputs (``s_axis_tready``, ``scan_out[2]``, ``[3]``,
 
 Both antenna rules stay listed in signoff/pending with these figures.
 
+
+Pin corridors on run 51's routed base
+-------------------------------------
+
+A fourth attempt at both rules works on the routed database, after the
+repairs: flow/pin_joins.py lists the ports whose diode or driver joins the
+pin only above the pin's layer (the layers that eco/views_check.py judges),
+and flow/pin_corridors.tcl puts obstructions on every routing layer above
+the pin's between each such pin and its cells, removes that net's wire and
+routes it again (incremental global route, detailed route, antenna repair),
+then takes the obstructions away. Other nets in a corridor leave it, since
+the router mends their violations against the obstructions in the same
+pass. Three trials on copies of run 51's 5_2_route.odb, four threads, each
+detailed route about six minutes and ending with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Ports that join above the pin's layer
+   * - run 51 as routed
+     - 7: ``fe_clk`` (rule 1), ``s_axis_tready``, ``scan_out[2]``, ``[3]``,
+       ``[4]``, ``[5]``, ``[7]``
+   * - one round, corridors 1 um past pin and cells
+     - 4: ``fe_clk``, ``scan_out[2]``, ``[5]``, ``[7]``; each left its
+       corridor by less than a micron on Metal2 and climbed outside it
+   * - one round, 5 um
+     - 3: ``scan_in[2]``, ``scan_out[2]``, ``scan_out[6]``; the seven are
+       met, and two neighbours that the router pushed out of the corridors
+       climbed instead
+   * - second round on those three, every corridor kept
+     - 2: ``scan_in[2]``, ``scan_out[2]``
+
+The two that stay are where a port buffer does not stand under its pin's
+track: a hold buffer on ``scan_in[2]``'s net (hold8861, in the first row)
+pushed the buffers of ``scan_out[5]`` and ``scan_out[2]`` 3.9 and 5.8 um
+along the edge in legalization, since port buffers stay PLACED. Their
+wires must then cross their neighbours' Metal2 wires, and with Metal1 out
+of the routing layers that needs Metal3. The flow (bd0f407) runs the
+corridors after its route repair, up to three rounds, and once in the
+ECO's measuring session; holding the port buffers at their spots through
+the repairs is the step left.
