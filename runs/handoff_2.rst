@@ -364,9 +364,10 @@ detailed route about six minutes and ending with no violation:
      - 4: ``fe_clk``, ``scan_out[2]``, ``[5]``, ``[7]``; each left its
        corridor by less than a micron on Metal2 and climbed outside it
    * - one round, 5 um
-     - 3: ``scan_in[2]``, ``scan_out[2]``, ``scan_out[6]``; the seven are
-       met, and two neighbours that the router pushed out of the corridors
-       climbed instead
+     - 3: ``scan_in[2]``, ``scan_out[2]``, ``scan_out[6]``; six of the
+       seven are met, ``scan_out[2]`` climbs above its corridor, and two
+       neighbours that the router pushed out of the corridors climb
+       instead
    * - second round on those three, every corridor kept
      - 2: ``scan_in[2]``, ``scan_out[2]``
 
