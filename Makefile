@@ -26,10 +26,10 @@ CONSTRAINT_INPUTS = flow/prd.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layer_rc.tcl flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
-	flow/place_repair.tcl flow/port_cells.tcl flow/reset_tree.tcl
+	flow/place_repair.tcl flow/port_cells.tcl flow/port_hold.tcl flow/reset_tree.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_gates.tcl flow/clock_sizing.tcl flow/useful_skew.tcl flow/scan_reorder.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
-ROUTE_INPUTS = flow/route.mk flow/grt_sizing.tcl flow/route_view.tcl flow/route_repair.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc \
-	flow/pin_corridors.tcl flow/pin_joins.py eco/views_antenna.py
+ROUTE_INPUTS = flow/route.mk flow/grt_sizing.tcl flow/route_view.tcl flow/route_repair.tcl flow/useful_trim.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc \
+	flow/pin_corridors.tcl flow/pin_joins.py eco/views_antenna.py flow/port_hold.tcl flow/route_corridors.tcl
 
 define stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
@@ -46,7 +46,7 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 .PHONY: FORCE synth floorplan place cts grt route final gds early check-floorplan check-floorplan-selftest ci-flow ci-flow-selftest \
 	place-image final-image lane-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
-	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff
+	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff check-port-cells check-port-cells-selftest
 
 synth: $(FLOW_RESULTS)/1_synth.odb runs/synth_cells.rst
 
@@ -184,7 +184,18 @@ check-scan-shift: $(FINAL_ODB)
 	$(PYTHON) scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v --work build/scansim/$(CHECK_VARIANT) > $(CHECK_LOGS)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E "^(SCAN SHIFT|FAIL|CHAIN)" $(CHECK_LOGS)/scan_shift.log; exit $$status
 
-checks: check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift
+# every port cell at its spot in each stage's database, from the placement on
+# (flow/port_hold.tcl); the ECO's stages count from the base's placement
+PORT_CELL_ODBS_base = $(foreach stage,4_1_cts 5_1_grt 5_2_route 5_route 6_final,$(stage)=$(FLOW_RESULTS)/$(stage).odb)
+PORT_CELL_ODBS_eco = $(foreach db,$(sort $(wildcard $(CHECK_RESULTS)/5_eco_*.odb)),$(notdir $(basename $(db)))=$(db)) \
+	6_final=$(FINAL_ODB)
+check-port-cells: $(FINAL_ODB)
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_ODBS="3_place=$(FLOW_RESULTS)/3_place.odb $(PORT_CELL_ODBS_$(CHECK_VARIANT))" \
+	  $(OPENROAD) -no_init -exit scripts/check_port_cells.tcl > $(CHECK_LOGS)/port_cells.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ port cells" $(CHECK_LOGS)/port_cells.log; exit $$status
+
+checks: check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift check-port-cells
 
 # Each self-test plants faults in a copy held in memory, or in a layout of its
 # own, and passes only when the check fails on every planted fault.
@@ -198,6 +209,13 @@ check-clock-tree-selftest: $(FLOW_RESULTS)/4_cts.odb
 	@grep -q "latest .*g_lane.2..u_lane.u_acc.u_macro/A_CLK" $(CHECK_LOGS)/clock_tree_selftest.log || \
 	  { echo "the late branch is not the latest sink"; exit 1; }
 	@echo "check_clock_tree failed the bad case on the late branch"
+	@if CHECK_CORNER=slow CHECK_ODB=$< CHECK_CHANGE=tests/cases/clock_tree_bad/late_useful.tcl FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -exit scripts/check_clock_tree.tcl > $(CHECK_LOGS)/clock_tree_useful_selftest.log 2>&1; then \
+	  echo "check_clock_tree passed the late useful-skew branch"; exit 1; \
+	fi
+	@grep "^FAIL core_clk_slow_useful:" $(CHECK_LOGS)/clock_tree_useful_selftest.log || \
+	  { echo "no failure for the late useful-skew branch"; exit 1; }
+	@echo "check_clock_tree failed the bad case on the late useful-skew branch"
 
 # The bad case overloads one leaf of the largest tree with a second cluster,
 # puts a chain of unnamed buffers under another and leaves one reset open.
@@ -234,7 +252,21 @@ check-tm2-selftest:
 	@grep "^FAIL tm2_wide_space: 1 places" $(CHECK_LOGS)/tm2_selftest.log || { echo "not exactly the planted fault"; exit 1; }
 	@echo "check_tm2 failed the bad case on the planted pair alone"
 
-checks-selftest: check-floorplan-selftest check-clock-tree-selftest check-resets-selftest check-hold-buffers-selftest check-tm2-selftest
+# The bad case pushes scan_out[2]'s port buffer 5.76 um along its row and
+# takes the recorded spot off scan_in[2]'s diode.
+check-port-cells-selftest: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(CHECK_LOGS)
+	@if CHECK_ODBS="3_place=$(FLOW_RESULTS)/3_place.odb 6_final=$<" CHECK_CHANGE=tests/cases/port_cells_bad/moved.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_port_cells.tcl > $(CHECK_LOGS)/port_cells_selftest.log 2>&1; then \
+	  echo "check_port_cells passed the bad case"; exit 1; \
+	fi
+	@grep "^FAIL port_cell_moved: 6_final: output[0-9]* at " $(CHECK_LOGS)/port_cells_selftest.log || { echo "no failure for the moved buffer"; exit 1; }
+	@grep "^FAIL port_cell_status: 6_final: .* is PLACED" $(CHECK_LOGS)/port_cells_selftest.log || { echo "no failure for the PLACED buffer"; exit 1; }
+	@grep "^FAIL port_cell_spot: 6_final: port_diode_scan_in_2_ has lost" $(CHECK_LOGS)/port_cells_selftest.log || { echo "no failure for the lost spot"; exit 1; }
+	@test `grep -c "^FAIL port_cell_" $(CHECK_LOGS)/port_cells_selftest.log` -eq 3 || { echo "check_port_cells failed beyond the planted faults"; exit 1; }
+	@echo "check_port_cells failed the bad case on every planted fault alone"
+
+checks-selftest: check-port-cells-selftest check-floorplan-selftest check-clock-tree-selftest check-resets-selftest check-hold-buffers-selftest check-tm2-selftest
 
 # Everything from a clean build folder: the base to GDS, its sign-off and own
 # checks, then the kit-update ECO, its sign-off and own checks, and the
@@ -255,7 +287,7 @@ signoff:
 	if [ $$eco -eq 1 ]; then signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; fi; \
 	wait $$base_job || status=1; \
 	echo "sign-off of the base, from $(SIGNOFF_BASE_LOG):"; cat $(SIGNOFF_BASE_LOG); \
-	$(MAKE) -k check-floorplan checks fourstate || status=1; \
+	$(MAKE) -k check-floorplan checks checks-selftest fourstate || status=1; \
 	if [ $$eco -eq 1 ]; then \
 	  $(MAKE) -k eco-checks eco-checks-selftest checks CHECK_VARIANT=eco || status=1; \
 	  $(MAKE) views || status=1; \

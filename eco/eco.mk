@@ -5,7 +5,7 @@ ECO_MANIFEST := $(KIT_UPDATE)/manifest.json
 ECO_CORES ?= 8
 ECO_PASSES ?= 4
 ECO_INPUTS = eco/eco.tcl flow/route_view.tcl flow/extract.tcl flow/scale_spef.py flow/prd.sdc constraints/func.sdc \
-	constraints/shift.sdc flow/pin_corridors.tcl flow/pin_joins.py eco/views_antenna.py
+	constraints/shift.sdc flow/pin_corridors.tcl flow/pin_joins.py eco/views_antenna.py flow/port_hold.tcl
 
 .PHONY: eco eco-checks eco-checks-selftest eco-image
 

@@ -4,6 +4,10 @@
 # to that subtree's latency. Copies of the gate (same clock, enable and test
 # enable) each take one cluster of at most eight sinks and stand at the
 # cluster's centre, so that every gate is a leaf driver of the one tree.
+
+# port cells held at their spots
+source $::env(FLOW_DIR)/port_hold.tcl
+
 set block [ord::get_db_block]
 set cluster_size $::env(CTS_CLUSTER_SIZE)
 

@@ -1,5 +1,5 @@
-# Pin corridors, after detailed routing (the ECO's measuring session,
-# eco/eco.tcl)
+# Pin corridors, after detailed routing (the base's fill stage,
+# flow/route_corridors.tcl, and the ECO's measuring session, eco/eco.tcl)
 # A port whose cells' diffusion (an input's diode, an output's driver) joins
 # the pin only through layers above the pin's layer breaks the abstract's
 # antenna rules (doc/integration.rst, Antennas): a top gate or driver on that
@@ -24,7 +24,8 @@
 # 53's ECO one round took the seven to three (scan_in[2], scan_out[2],
 # scan_out[6]). In a session where the router had run before, the corridors
 # changed nothing (run 53's base, three rounds), so they run where the
-# router starts fresh.
+# router starts fresh. Port cells stay at their spots from the placement on
+# (flow/port_hold.tcl).
 proc ::prd_pin_corridors { label rounds } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -8,18 +8,22 @@
 # the diode of an input or the driver of an output lies under the pin's
 # track, so that the wire drops straight onto it.
 #
-# The diodes and tie cells are FIRM, so that legalization keeps them where
-# they are, and the diodes dont_touch. The port buffers stay PLACED and free
-# of dont_touch: repair resizes them, and legalization must then be able to
-# move them a little, and repair that buffers the long net into an output
-# buffer must reconnect that buffer's input (RSZ-3006 otherwise). The nets
-# stay open to repair too, and a hold buffer goes in front of the failing
-# load alone.
+# Every port cell records its spot and is FIRM (flow/port_hold.tcl), so that
+# no later legalization moves it, and the diodes are dont_touch. The port
+# buffers stay free of dont_touch: repair may resize them, and they are then
+# set back on their spots before the next legalization (flow/port_hold.tcl),
+# and repair that buffers the long net into an output buffer must reconnect
+# that buffer's input (RSZ-3006 otherwise). The nets stay open to repair too,
+# and a hold buffer goes in front of the failing load alone. In release 1.2
+# the port buffers were PLACED: the tree stage's legalizations moved 52 of
+# the 235 port cells and the global-route stage's 60 (run 52, against
+# 3_place), two of them 5.8 and 3.9 um off their pins' Metal2 tracks.
 #
 # The tree builder takes every load of a clock net for a sink, so the
 # diodes of core_clk and fe_clk are taken off their nets before the tree is
 # built (clock_gates.tcl) and put back after it (post_cts.tcl).
 source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/port_hold.tcl
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -182,11 +186,7 @@ proc place_port_cell { inst bterm offset key_pin } {
   $inst setLocation [prd::dbu $x] [prd::dbu $y]
   lappend ::port_spots [list $x $y $width]
   port_hole $x $y [expr { $x + $width }] [prd::um [$row_box yMax]]
-  if { [regexp {^sg13g2_buf_} [$master getName]] } {
-    $inst setPlacementStatus PLACED
-  } else {
-    $inst setPlacementStatus FIRM
-  }
+  prd::port_spot_record $inst $edge $key_pin
   return [expr { $offset + $width }]
 }
 

@@ -4,6 +4,8 @@
 export SKIP_REPORT_METRICS = 1
 
 # global route
+# port cells held at their spots
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_hold.tcl
 # layer adjustments stand in flow/fastroute.tcl; antennas are repaired after it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # drivers sized for their wires on the global-route view (flow/grt_sizing.tcl)
@@ -36,11 +38,15 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRD_ECO_PASSES = 4
 
 # Port nets that join their cells' diffusion above the pin's layer are
-# routed again in corridors in the ECO's measuring session
-# (flow/pin_corridors.tcl): the margin of the obstructions round each pin and
-# its cells, um. On a copy of run 51's routed base a micron of margin left
+# routed again in corridors where the router starts fresh: the base's fill
+# stage (flow/route_corridors.tcl) and the ECO's measuring session
+# (flow/pin_corridors.tcl). The margin of the obstructions round each pin and
+# its cells, um: on a copy of run 51's routed base a micron of margin left
 # four of seven such ports and five microns three.
 export PRD_PIN_CORRIDOR_MARGIN = 5
+# rounds in the base; on that copy a second round took three ports to two
+export PRD_PIN_CORRIDOR_ROUNDS = 2
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_corridors.tcl
 
 # repair on extracted parasitics, then detailed routing again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
@@ -49,5 +55,13 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # 3: after the first round the repaired nets' new routes undo about as much
 # as the repair gains, and each round costs 25 minutes.
 export PRD_ROUTE_REPAIR_ROUNDS = 1
+# Room below the plain tree's latest register that every useful-skew branch
+# keeps after routing, ns; a later branch is taken out in the first round
+# (flow/useful_trim.tcl). On run 52's base 16 useful-skew registers came
+# later than the plain tree's latest register (2.072 ns at slow), 15 of them
+# with 0.98 ns or more of setup slack at their inputs and one with 0.40 ns;
+# within 0.02 ns below it came six more, with 0.37 to 1.43 ns. The ECO moved
+# the branches 7 ps less than the tree.
+export PRD_USEFUL_ROOM = 0.02
 # shift-mode constraints, for hold repair across the one tester clock
 export PRD_SDC_SHIFT = $(PRD_ROOT)/constraints/shift.sdc

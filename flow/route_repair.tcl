@@ -12,6 +12,7 @@
 # checks that the flow's constraints (both clocks, scan_in held) do not show.
 
 source $::env(FLOW_DIR)/route_view.tcl
+source $::env(FLOW_DIR)/useful_trim.tcl
 
 set block [ord::get_db_block]
 set rounds $::env(PRD_ROUTE_REPAIR_ROUNDS)
@@ -21,7 +22,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set shift [prd_route_figures "route repair, round $round, shift"]
   prd_route_mode func $view
   set func [prd_route_figures "route repair, round $round, func"]
-  if { [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 &&
+  # late useful-skew branches, first round only
+  set late {}
+  if { $round == 1 } {
+    set late [prd_useful_late "route repair, round $round"]
+  }
+  if { ![llength $late] && [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 &&
        [dict get $func slew] == 0 && [dict get $func cap] == 0 } {
     utl::info FLW 972 "route repair: the extracted view passes after [expr { $round - 1 }] rounds"
     break
@@ -30,6 +36,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set before [prd_route_cells]
   remove_fillers
   global_route -start_incremental
+  if { [llength $late] } {
+    prd_useful_trim $late "route repair, round $round"
+  }
   # run 14's third round stopped in repair_design (ORD-2018) and took the
   # whole routed stage with it, so a failed repair only ends the repairs of
   # this round, and what it changed is legalized and routed as usual
@@ -87,10 +96,8 @@ if { $::env(PRD_ECO_PASSES) > 0 } {
   source $::env(FLOW_DIR)/eco.tcl
 }
 
-# The pin corridors (flow/pin_corridors.tcl) run in the ECO's measuring
-# session, not here: in run 53 they ran at this point, three rounds, and the
-# same seven ports came out above their layer each time, with few
-# violations against the obstructions: the router of this session had run
-# before, and it seems not to read obstructions made after its first run
-# (not traced further). The ECO's session starts fresh, and there one round
-# took the seven to three.
+# The pin corridors (flow/pin_corridors.tcl) run in the fill stage's session
+# and in the ECO's measuring session, not here. In run 53 they ran at this
+# point, three rounds, and the same seven ports came out above their layer
+# each time: the router of this session had run before, and it seems not to
+# read obstructions made after its first run (not traced further).

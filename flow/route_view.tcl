@@ -1,5 +1,8 @@
 # extracted views and rerouting, for the route repair and the ECO
 
+# port cells held at their spots
+source $::env(FLOW_DIR)/port_hold.tcl
+
 # The detailed routing step does not apply the flow's don't-use list, so the
 # repairs here used sg13g2_buf_1 again: run 26's route repair put one at a
 # fanout of 8 and 341 fF (2.1 ns of slew) on its worst path.

@@ -21,6 +21,11 @@
 # PRD_SKEW_MAX, and never later than the floor plus PRD_SKEW_WINDOW, nor the
 # latest register less 0.15 ns. Repair and legalization move the branch
 # buffers, and the branches came out up to 0.13 ns later than built (run 23).
+# Their buffers are named prd_skew_useful_*, those of balancing prd_skew_*:
+# after routing, the route repair takes out every useful-skew branch that
+# came later than the plain tree's latest register less PRD_USEFUL_ROOM
+# (flow/useful_trim.tcl), and the clock tree check holds each one below it
+# (scripts/check_clock_tree.tcl).
 #
 # Balancing counts registers behind an inverted leaf from the falling edge;
 # useful skew leaves them alone.
@@ -131,7 +136,7 @@ proc prd_skew_size { net } {
 
 # Builds one delayed branch for each leaf net of groups, a dict from net name
 # to {clock pin, arrival, delay} entries, and returns the number of buffers.
-proc prd_skew_build { groups label sized } {
+proc prd_skew_build { groups label sized prefix } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set start $::skew_count
@@ -151,7 +156,7 @@ proc prd_skew_build { groups label sized } {
     }
     set location [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
     insert_buffer -buffer_cell $::skew_cell -net $net_name -load_pins $pins -location $location \
-      -buffer_name prd_skew_$::skew_count -net_name prd_skew_net_$::skew_count
+      -buffer_name ${prefix}$::skew_count -net_name ${prefix}net_$::skew_count
     incr ::skew_count
     # the new buffer drives the chosen pins, whatever name it took
     set first [lindex $members 0 0]
@@ -180,7 +185,7 @@ proc prd_skew_build { groups label sized } {
         continue
       }
       insert_buffer -buffer_cell $::skew_cell -net [$out_net getName] -location $location \
-        -buffer_name prd_skew_$::skew_count -net_name prd_skew_net_$::skew_count
+        -buffer_name ${prefix}$::skew_count -net_name ${prefix}net_$::skew_count
       incr ::skew_count
       set new_net [[sta::sta_to_db_pin [get_pins $first]] getNet]
       $new_net setSigType CLOCK
@@ -264,7 +269,7 @@ utl::info FLW 963 [format "skew balancing: %d core_clk registers from %.3f to %.
   [expr { [tcl::mathop::+ 0 {*}[lmap members [dict values $groups] { llength $members }]] - $macro_pins }] $macro_pins \
   $floor [dict size $groups]]
 if { [dict size $groups] } {
-  prd_skew_build $groups "skew balancing" 1
+  prd_skew_build $groups "skew balancing" 1 prd_skew_
 }
 
 # useful skew: later clocks where inputs are critical and outputs are not
@@ -302,5 +307,5 @@ foreach entry $registers {
 utl::info FLW 964 [format "useful skew: %d core_clk registers from %.3f to %.3f ns, ceiling %.3f ns, %d with input slack under %.2f ns and room to move, on %d leaf nets" \
   [llength $registers] $earliest $latest $ceiling $chosen $skew_slack [dict size $groups]]
 if { [dict size $groups] } {
-  prd_skew_build $groups "useful skew" 0
+  prd_skew_build $groups "useful skew" 0 prd_skew_useful_
 }

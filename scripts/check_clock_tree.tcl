@@ -51,6 +51,7 @@ report_worst_slack -min -digits 3
 
 set insertion_limit 2.7
 set skew_limit 0.6
+set skew_margin 0.025
 
 # Late (or early) arrival of the active (rising) edge at a clock pin, less the
 # time of the source edge that causes it: {clock {insertion_ns source_edge}}
@@ -105,7 +106,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     if { [regexp $pattern $pin_name] && [$iterm getNet] != "NULL" } {
-      set skewed [expr { $kind == "register" && [regexp {^prd_skew_} [leaf_driver $iterm]] }]
+      # 0 on the plain tree, 1 on a balancing branch, 2 on a useful-skew
+      # branch (flow/useful_skew.tcl names their buffers)
+      set driver [leaf_driver $iterm]
+      set skewed [expr { $kind != "register" ? 0 : [regexp {^prd_skew_useful_} $driver] ? 2 :
+                         [regexp {^prd_skew_} $driver] ? 1 : 0 }]
       lappend sinks [list $kind [sta::find_pin "[$inst getName]/$pin_name"] $skewed $copy]
     }
   }
@@ -141,7 +146,7 @@ foreach clock {core_clk fe_clk} {
     dict incr count $kind
     # finer groups of the registers, for comparison with other skew figures
     if { $kind == "register" } {
-      set group [expr { $skewed ? "skewed" : ($edge == "fall" ? "falling" : "rising") }]
+      set group [expr { $skewed == 2 ? "useful" : $skewed == 1 ? "balanced" : ($edge == "fall" ? "falling" : "rising") }]
       if { ![dict exists $groups $group] } {
         dict set groups $group [list $delay $delay 0]
       }
@@ -208,6 +213,35 @@ foreach clock {core_clk fe_clk} {
       [expr { $ok ? "PASS" : "FAIL" }] $clock $corner $sink_latest $insertion_limit $sink_skew $skew_limit]
     if { !$ok } {
       incr failures
+    }
+    # The skew target with room for the next change: at least
+    # skew_margin to spare.
+    set ok [expr { $sink_skew <= $skew_limit - $skew_margin }]
+    puts [format "%s %s_%s_skew_margin: %.3f ns to spare (at least %.3f)" \
+      [expr { $ok ? "PASS" : "FAIL" }] $clock $corner [expr { $skew_limit - $sink_skew }] $skew_margin]
+    if { !$ok } {
+      incr failures
+    }
+    # Every useful-skew branch ends before the plain tree's latest register,
+    # so that the tree, not a branch, sets the latest arrival.
+    if { ![dict exists $groups useful] } {
+      puts "FAIL ${clock}_${corner}_useful: no register on a useful-skew branch (prd_skew_useful_*)"
+      incr failures
+    } else {
+      set plain {}
+      foreach group {rising falling} {
+        if { [dict exists $groups $group] } {
+          lappend plain [lindex [dict get $groups $group] 1]
+        }
+      }
+      set plain_latest [tcl::mathfunc::max {*}$plain]
+      set useful_latest [lindex [dict get $groups useful] 1]
+      set ok [expr { $useful_latest < $plain_latest }]
+      puts [format "%s %s_%s_useful: latest useful-skew register %.3f ns, latest plain-tree register %.3f ns" \
+        [expr { $ok ? "PASS" : "FAIL" }] $clock $corner $useful_latest $plain_latest]
+      if { !$ok } {
+        incr failures
+      }
     }
   }
 }

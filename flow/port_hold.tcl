@@ -1,0 +1,141 @@
+# Port cells keep their spots through every later repair and legalization.
+# A spot is the cell edge that faces the pin on the west and east edges, and
+# the centre of the key pin under the pin's track on the south and north
+# edges, with the row and orientation. It is stored on the instance
+# (property prd_port_spot). A resized port buffer keeps its origin, so every
+# detailed_placement, the flow's own calls inside the stages included, first
+# sets the cells back on their spots for their present masters. A resized
+# cell on the south or north edge that no longer fits its row takes the
+# next free row on its pin's track. In release 1.2 the global-route stage
+# pushed the port buffers of scan_out[2] and [5] off their pins' tracks,
+# and their wires climbed above the pin's layer.
+
+namespace eval prd {
+  # edge, reference x, y, orientation, key pin
+  proc port_spot_of { inst edge key_pin } {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    switch $edge {
+      west { set reference [$box xMin] }
+      east { set reference [$box xMax] }
+      default { set reference [expr { $x + [port_key_offset [$inst getMaster] $key_pin] }] }
+    }
+    return [list $edge $reference $y [$inst getOrient] $key_pin]
+  }
+
+  # key pin centre from the cell's left edge, for rows in R0 or MX
+  proc port_key_offset { master pin_name } {
+    set x0 1e30
+    set x1 -1e30
+    foreach mpin [[$master findMTerm $pin_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set x0 [expr { min($x0, [$box xMin]) }]
+        set x1 [expr { max($x1, [$box xMax]) }]
+      }
+    }
+    return [expr { round(($x0 + $x1) / 2.0) }]
+  }
+
+  proc port_spot_record { inst edge key_pin } {
+    set spot [port_spot_of $inst $edge $key_pin]
+    set property [odb::dbStringProperty_find $inst prd_port_spot]
+    if { $property != "NULL" } {
+      odb::dbProperty_destroy $property
+    }
+    odb::dbStringProperty_create $inst prd_port_spot $spot
+    $inst setPlacementStatus FIRM
+  }
+
+  proc port_cells { } {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set property [odb::dbStringProperty_find $inst prd_port_spot]
+      if { $property != "NULL" } {
+        lappend cells $inst [$property getValue]
+      }
+    }
+    return $cells
+  }
+
+  # origin x on the site grid
+  proc port_spot_x { inst spot } {
+    lassign $spot edge reference y orient key_pin
+    set master [$inst getMaster]
+    switch $edge {
+      west { set x $reference }
+      east { set x [expr { $reference - [$master getWidth] }] }
+      default { set x [expr { $reference - [port_key_offset $master $key_pin] }] }
+    }
+    set block [ord::get_db_block]
+    set core_x0 [[$block getCoreArea] xMin]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    return [expr { $core_x0 + round(double($x - $core_x0) / $site_width) * $site_width }]
+  }
+
+  # cells back on their spots
+  proc port_cells_seat { } {
+    set block [ord::get_db_block]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set cells [port_cells]
+    set boxes [dict create]
+    foreach {inst spot} $cells {
+      set box [$inst getBBox]
+      dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    foreach {inst spot} $cells {
+      lassign $spot edge reference y orient key_pin
+      set x [port_spot_x $inst $spot]
+      set width [[$inst getMaster] getWidth]
+      set level 0
+      while { [port_overlaps $boxes $inst $x $y [expr { $x + $width }] [expr { $y + $height }]] &&
+              $edge in {south north} && $level < 8 } {
+        incr level
+        set y [expr { [lindex $spot 2] + ($edge == "south" ? $level : -$level) * $height }]
+        set orient [port_row_orient $x $y]
+      }
+      if { [$inst getLocation] != [list $x $y] || [$inst getOrient] != $orient } {
+        # odb refuses to move a FIRM instance (ODB-0359)
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr moved
+      }
+      dict set boxes $inst [list $x $y [expr { $x + $width }] [expr { $y + $height }]]
+      $inst setPlacementStatus FIRM
+    }
+    return $moved
+  }
+
+  proc port_overlaps { boxes inst x0 y0 x1 y1 } {
+    dict for {other box} $boxes {
+      lassign $box ox0 oy0 ox1 oy1
+      if { $other != $inst && $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc port_row_orient { x y } {
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      if { [$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax] } {
+        return [$row getOrient]
+      }
+    }
+    utl::error FLW 1031 "no row at $x $y (dbu) for a port cell"
+  }
+}
+
+# detailed_placement with the port cells on their spots
+if { [info commands ::prd_detailed_placement_tool] == "" } {
+  rename ::detailed_placement ::prd_detailed_placement_tool
+  proc ::detailed_placement { args } {
+    set moved [prd::port_cells_seat]
+    if { $moved } {
+      utl::info FLW 1030 "$moved port cells set back on their spots after a new size"
+    }
+    uplevel 1 [list ::prd_detailed_placement_tool {*}$args]
+  }
+}
