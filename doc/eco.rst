@@ -177,14 +177,17 @@ buffers, since they move the arrival times that it pads. The swapped delay
 gates are not counted on to hold their old delay: every pass times hold again
 on the extracted view of the updated kit.
 
-The last session first routes again the port nets whose diode or driver
+The last pass first routes again the port nets whose diode or driver
 joins the pin only above the pin's layer (flow/pin_joins.py lists them), in
 corridors that block the layers above the pin between the pin and its cells
 (flow/pin_corridors.tcl; Patchouli-PRD preamble detector: integration,
-Antennas), since the hand-off views come from this database and the router
-starts fresh in this session. Release 1.2's ECO (run 52) was built without
-this step; run 53's took seven such ports to three. The session then
-extracts the layout once more, logs the figures against
+Antennas), two rounds, since the hand-off views come from this database and
+the router starts fresh in each pass. Its view and repair then take in the
+nets that the corridors pushed aside. The base's fill stage does the same on
+the base (flow/route_corridors.tcl). In run 56 the corridors ran in the
+measuring session after the last repair, and a pushed net left one register
+driving 305 fF against its 300 fF limit (runs/handoff_3.rst). The last
+session measures the layout, logs the figures against
 the base, places the fill cells and writes ``6_1_fill.odb``, with the base's
 final SDC as ``6_1_fill.sdc``. ``make eco`` then runs the flow's own
 ``do-6_report`` and ``do-gds`` steps of variant ``eco``, with the views of the

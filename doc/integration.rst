@@ -315,10 +315,13 @@ top's gate on each of the six outputs wherever its own metal below the
 join layer exceeds the plain ratio, and a diode beside ``fe_clk``. The
 unread inputs ``s_axis_tdata[63:60]`` bring at most 7.0 um2 of metal.
 
-The flow beyond release 1.2 routes such pin nets again in corridors in the
-ECO (flow/pin_corridors.tcl); on run 53's ECO database that left
-``scan_in[2]`` (ratio 55), ``scan_out[2]`` and ``scan_out[6]``, and no
-views were built from it (runs/handoff_2.rst).
+The flow beyond release 1.2 keeps the port cells at their spots and routes
+such pin nets again in corridors, in the base and in the ECO (Patchouli-PRD
+preamble detector: plan, Port cells). The views of run 56's ECO database
+met both rules: every output joins its driver at its pin's layer, and the
+two inputs whose diode joins above it, ``scan_in[5]`` and ``scan_in[6]``,
+stay within rule 1 (least room 32.10 on ``scan_in[5]``). Run 56's ECO is
+not signed off, so these views are not a release (runs/handoff_3.rst).
 
 Cut areas are held to no rule of the abstract. The top's check holds
 them to the kit's ratio of 20 on each via layer, and the table gives the

@@ -941,10 +941,30 @@ layer, and an input gate of the block is protected by the diode whatever
 metal the top adds. On the south edge, whose pins are on Metal2, the diode
 of an input or the driver of an output lies under the pin's track, and
 cells that do not fit beside each other are stacked a row inwards. The
-diodes and the tie cells are FIRM, and the port buffers stay movable for
-the repairs that resize them. The tree builder takes every load of a clock
-net for a sink, so the diodes of ``core_clk`` and ``fe_clk`` are taken off
-their nets while the tree is built and put back after it.
+tree builder takes every load of a clock net for a sink, so the diodes of
+``core_clk`` and ``fe_clk`` are taken off their nets while the tree is
+built and put back after it.
+
+Every port cell keeps its spot from the placement to the final layout
+(flow/port_hold.tcl). The spot is the cell's edge that faces the pin on the
+west and east edges, and the centre of the pin that lies under the pin's
+track on the south and north edges. It is stored on the instance, and the
+cells are FIRM, so no legalization moves them. Repair may still resize a
+port buffer, which keeps its origin, so each legalization first sets the
+resized cells back on their spots. A resized cell on the south or north
+edge that no longer fits its row takes the next free row on its pin's
+track. scripts/check_port_cells.tcl compares every stage's database with
+the placement's spots. In release 1.2 the port buffers were movable, and
+the tree and global-route stages moved 60 of the 235 port cells, two of
+them 5.8 and 3.9 um off their pins' Metal2 tracks (run 52).
+
+The router can still take a short pin net over Metal3 or Metal4. Such nets
+are routed again in corridors, obstructions on every layer above the pin's
+layer from the pin to its cells with 5 um of margin (flow/pin_corridors.tcl),
+in the fill stage of the base and at the start of the ECO's last pass,
+two rounds each. Both sessions start with a fresh router, which reads the
+obstructions; in the detailed routing session, where the router had run
+before, they changed nothing (run 53).
 
 ``fe_clk``'s pin lies below the tone macro of bank 0 (even), and the first
 free row above that macro is 250 um away. Its diode stands in the row under
@@ -1055,6 +1075,22 @@ of useful skew stay sg13g2_buf_8: sized for their loads as well, they came
 out later against the tree once routed, and in run 49 the latest register
 of the ECO was one of them, which set the skew at 0.606 ns. Hold at the
 moved registers is left to the repair that follows.
+
+Routing still moves the branches against the tree. On run 52's routed base
+the plain tree's latest register came at 2.072 ns at slow (2.360 ns on the
+tree stage's estimate), and 16 useful-skew registers came later, up to
+2.201 ns. The leaf net above the latest of them carried 0.324 pF routed
+against 0.101 pF estimated, and repair had left 15 of the 16 with 0.98 ns
+or more of setup slack. So the route repair's first extracted view takes
+out every useful-skew branch whose latest register comes later than the
+plain tree's latest register less 0.02 ns (flow/useful_trim.tcl). Its
+registers go back to the net that fed the branch, and setup and hold
+repair follow in the same round. The branches' buffers are named
+prd_skew_useful_*, and the clock-tree check requires every useful-skew
+register to come before the plain tree's latest one. On a copy of run
+52's routed base this took out 11 branches (22 registers), and the skew
+over registers and macro pins fell from 0.578 to 0.446 ns, with setup slack
+from +0.235 to +0.226 ns (run 55, runs/handoff_3.rst).
 
 Drivers sized for their wires at global route
 ---------------------------------------------

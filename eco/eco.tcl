@@ -148,14 +148,16 @@ if { $pass == 1 } {
 } else {
   read_db $results/5_eco_[expr { $pass - 1 }].odb
   set block [ord::get_db_block]
-  # The views come from this database, so the measuring session puts the
-  # port nets that join their cells above the pin's layer into corridors
-  # first (flow/pin_corridors.tcl), before its extraction and fill. The
-  # router starts fresh in this session, as the corridors need. One round: a
-  # second incremental global route in one session ended in a segmentation
-  # fault on run 16's database.
-  if { $pass > $passes } {
-    prd_pin_corridors eco 1
+  # Port nets that join their cells above the pin's layer are routed again
+  # in corridors (flow/pin_corridors.tcl) at the start of the last pass,
+  # whose router starts fresh, so that the pass's view and repair see the
+  # nets that the corridors pushed aside. In run 56 they ran in the
+  # measuring session instead, one round, and a pushed net left a register
+  # driving 305 fF against its 300 fF limit in the final layout, while the
+  # corridor of scan_out[6] pushed its neighbours scan_in[5] and [6] above
+  # their layer.
+  if { $pass == $passes } {
+    prd_pin_corridors eco $::env(PRD_PIN_CORRIDOR_ROUNDS)
   }
   set before [prd_route_cells]
   set view [prd_route_view eco_$pass]
@@ -457,6 +459,7 @@ if { $passed && $electrical == 0 && [dict size $loads] == 0 } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+         [odb::dbStringProperty_find $inst prd_port_spot] == "NULL" &&
          [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -550,11 +553,14 @@ foreach {corner spef} $view {
 }
 
 # Cells that the pass left as they were are locked, so that legalization
-# moves only new, resized and swapped cells.
+# moves only new, resized and swapped cells. Port cells stay FIRM: replace_cell
+# leaves a resized cell PLACED, and unlocking made two port buffers PLACED
+# in run 56.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+       [odb::dbStringProperty_find $inst prd_port_spot] == "NULL" &&
        [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -169,6 +169,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+         [odb::dbStringProperty_find $inst prd_port_spot] == "NULL" &&
          [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -35,6 +35,15 @@ named beside it, whose record is in this folder (runs.csv lists every run).
        branches, the abstract's antenna rules in the views check
        (handoff_2.rst).
 
+Release 1.3, not declared
+-------------------------
+
+Run 56, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+9748320, signed off the base and met both antenna rules of the abstract and
+the skew target with 109 ps or more to spare, but its ECO failed sign-off's
+electrical check on one pin (handoff_3.rst). Release 1.3 waits for a full
+run of the flow that fixes it.
+
 Release 1.2
 -----------
 

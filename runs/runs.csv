@@ -59,3 +59,8 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 52,handoff_2.rst,6_final base (make signoff of 6c849b5; sign-off; power 96.141 mW),0.235,0.00,0.289,0.057,,0,57.0,54463,916374,,,,2.201,0.578,361,0.65,
 52,handoff_2.rst,6_final ECO (make signoff of 6c849b5; sign-off; power 96.386 mW; 2670 of 54470 changed),0.048,0.00,0.249,0.046,,0,56.6,54709,904547,,0,,2.275,0.599,558,0.56,
 53,handoff_2.rst,6_1_fill ECO (bd0f407 with pin corridors; flow's extracted view; stopped before sign-off),0.057,0.00,,0.052,,,,,,,,,,,,,
+54,handoff_3.rst,4_1_cts base (9748320's stages on run 52's 3_4_place_resized; port cells held; placement estimate),0.243,0.00,,,,,,,,,,,,,,,
+55,handoff_3.rst,5_2_route base (run 52's routed base with the useful-skew trim; flow's extracted view),0.226,0.00,,0.051,,,,,,,,,2.076,0.446,,,
+56,handoff_3.rst,6_final base (make signoff of 9748320; sign-off PASS; power 96.018 mW),0.060,0.00,0.304,0.068,,0,57.0,54405,915448,,,,2.088,0.480,347,0.62,
+56,handoff_3.rst,6_final ECO (make signoff of 9748320; sign-off FAIL electrical 305 fF of 300; power 96.244 mW; 2710 of 54412 changed),0.083,0.00,0.229,0.052,,0,56.6,54685,903999,,,,2.151,0.491,562,0.56,
+57,handoff_3.rst,6_final ECO (passes 4 and 5 again on run 56's copy with corridors in the last pass; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,

@@ -21,11 +21,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one in eight instances a site to the east
+# one in eight instances a site to the east; odb refuses to move the FIRM
+# port cells
 set index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [incr index] % 8 == 0 && ![$master isBlock] && ![$master isFiller] } {
+  if { [incr index] % 8 == 0 && ![$master isBlock] && ![$master isFiller] && ![$inst isFixed] } {
     lassign [$inst getLocation] x y
     $inst setLocation [expr { $x + round(0.48 * $dbu) }] $y
   }

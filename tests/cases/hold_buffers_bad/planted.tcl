@@ -19,7 +19,8 @@ splice $block [$macro findITerm {B_DIN[0]}] sg13g2_dlygate4sd3_1 planted_delay
 set macro [$block findInst {u_tone_buffer.u_bank_0_even.u_macro}]
 splice $block [$macro findITerm {A_ADDR[0]}] sg13g2_buf_2 hold900000
 
-# hold buffers, unconnected, worth 8% of the cell area
+# hold buffers, unconnected, worth a tenth of the cell area, so over 8% of
+# the area with them
 set area 0.0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set count [expr { int(0.08 * $area / ([$master getWidth] * double([$master getHeight]))) + 1 }]
+set count [expr { int(0.10 * $area / ([$master getWidth] * double([$master getHeight]))) + 1 }]
 for { set i 0 } { $i < $count } { incr i } {
   odb::dbInst_create $block $master hold[expr { 910000 + $i }]
 }

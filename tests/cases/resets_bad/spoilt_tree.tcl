@@ -34,6 +34,10 @@ lassign [dict get $leaves $largest] overloaded merged chained cut
 foreach net [list [lindex $overloaded 1] [lindex $merged 1] [lindex $chained 1] [lindex $cut 1]] {
   $net setDoNotTouch false
 }
+# the tree buffers are dont_touch since release 1.2
+foreach leaf [list $overloaded $merged $chained $cut] {
+  [lindex $leaf 0] setDoNotTouch false
+}
 
 # an overloaded buffer: sg13g2_buf_1 with a second cluster, at the far corner
 lassign $overloaded inst net
