@@ -279,15 +279,15 @@ again.
    * - Sign-off electrical
      - FAIL (305 fF of 300)
      - PASS
-     - RUN58_ELEC
+     - PASS
    * - Setup, hold at fast (shift)
      - +0.083, +0.052 ns
      - +0.083, +0.050 ns
-     - RUN58_TIMING
+     - +0.083, +0.050 ns
    * - Power
      - 96.244 mW
      - 96.244 mW
-     - RUN58_POWER
+     - 96.244 mW
    * - Ports joined above the pin's layer
      - 2
      - 2 (``scan_in[5]``, ``[6]``)
@@ -297,5 +297,8 @@ again.
      - 2,712
      - 2,712
 
-Run 58 used four threads, so its layout is not the one that a clean run
-of main will give. No views were built from runs 57 and 58.
+Both partial sign-offs passed the 24 checks that they ran (SIGNOFF
+PARTIAL). Run 58 used four threads, so its layout is not the one that a
+clean run of main will give. No views and no own checks were run on runs
+57 and 58, and neither ran with the later change that leaves port cells out
+of the ECO's locks.

@@ -64,3 +64,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 56,handoff_3.rst,6_final base (make signoff of 9748320; sign-off PASS; power 96.018 mW),0.060,0.00,0.304,0.068,,0,57.0,54405,915448,,,,2.088,0.480,347,0.62,
 56,handoff_3.rst,6_final ECO (make signoff of 9748320; sign-off FAIL electrical 305 fF of 300; power 96.244 mW; 2710 of 54412 changed),0.083,0.00,0.229,0.052,,0,56.6,54685,903999,,,,2.151,0.491,562,0.56,
 57,handoff_3.rst,6_final ECO (passes 4 and 5 again on run 56's copy with corridors in the last pass; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,
+58,handoff_3.rst,6_final ECO (as run 57 with two rounds of corridors at four threads; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,
