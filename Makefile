@@ -287,7 +287,7 @@ signoff:
 	if [ $$eco -eq 1 ]; then signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; fi; \
 	wait $$base_job || status=1; \
 	echo "sign-off of the base, from $(SIGNOFF_BASE_LOG):"; cat $(SIGNOFF_BASE_LOG); \
-	$(MAKE) -k check-floorplan checks checks-selftest fourstate || status=1; \
+	$(MAKE) -k check-floorplan checks checks-selftest fourstate ingress-reset shift-mode || status=1; \
 	if [ $$eco -eq 1 ]; then \
 	  $(MAKE) -k eco-checks eco-checks-selftest checks CHECK_VARIANT=eco || status=1; \
 	  $(MAKE) views || status=1; \

@@ -1,5 +1,6 @@
 # checks of every landing, run by .ci/run
-.PHONY: ci ci-function ci-model ci-selftests scan-shift-selftest fourstate-selftest fourstate sram-timing-selftest
+.PHONY: ci ci-function ci-model ci-selftests scan-shift-selftest fourstate-selftest fourstate sram-timing-selftest \
+	ingress-reset ingress-reset-selftest
 
 SIGNOFF_JOBS ?= 5
 
@@ -12,6 +13,26 @@ ci-function:
 
 fourstate:
 	scripts/fourstate.sh
+
+# the release of fe_rst_n taken by the front-end reset synchronizer one fe_clk
+# edge after the others (tests/ingress_reset_tb.sv)
+ingress-reset:
+	scripts/ingress_reset.sh
+
+# the same bench on a copy of the ingress whose enable synchronizer samples
+# fe_rst_n itself, as a second synchronizer of the port; it must fail
+ingress-reset-selftest:
+	@mkdir -p build/ingress_reset/ingress_bad
+	@sed 's/\.rst_in_n  (fe_reset_n & core_rst_n)/.rst_in_n  (fe_rst_n \& core_rst_n)/' rtl/prd_ingress.sv \
+	  > build/ingress_reset/ingress_bad/prd_ingress.sv
+	@! cmp -s rtl/prd_ingress.sv build/ingress_reset/ingress_bad/prd_ingress.sv || { echo "the fault was not planted"; exit 1; }
+	@if scripts/ingress_reset.sh build/ingress_reset/ingress_bad/prd_ingress.sv > build/ingress_reset/ingress_bad.log 2>&1; then \
+	  echo "ingress_reset passed the second synchronizer"; exit 1; \
+	fi
+	@grep -q "^FAIL s_axis_tready high .* while fe_reset_n holds the write pointer in reset" build/ingress_reset/ingress_bad.log \
+	  && grep -q "^FAIL 0 commits" build/ingress_reset/ingress_bad.log && grep -q "^INGRESS RESET PASS" build/ingress_reset/ingress_bad.log \
+	  || { echo "no failure for the planted synchronizer"; cat build/ingress_reset/ingress_bad.log; exit 1; }
+	@echo "ingress_reset failed the second synchronizer of fe_rst_n, and passed it with both stages together"
 
 scan-shift-selftest:
 	@mkdir -p build/scansim
@@ -53,11 +74,12 @@ sram-timing-selftest:
 	  || { echo "no hold error on the accumulator's A_MEN"; tail -5 build/sram_timing/run.log; exit 1; }
 	@echo "the SRAM timing checks failed the inverted macro clock"
 
-ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest views-selftest
+ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest views-selftest \
+	ingress-reset-selftest
 
 # the flow to global placement with its checks, then the early sign-off check
 # of the placed database in both modes and the floorplan check
-ci: ci-model fourstate ci-selftests
+ci: ci-model fourstate ingress-reset ci-selftests
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & echo $$! > build/ci-function.pid; \
 	$(MAKE) ci-flow && $(MAKE) early && $(MAKE) check-floorplan && $(MAKE) check-floorplan-selftest; flow=$$?; \
 	wait $$(cat build/ci-function.pid); function=$$?; \

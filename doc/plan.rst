@@ -633,10 +633,13 @@ the other two.
 The front-end side has two reset lines. Its own logic (write pointer, read
 pointer synchronizer) is reset by ``fe_rst_n``. The ingress enable, which drives
 ``s_axis_tready``, is reset through a second ``prd_reset_sync`` on fe_clk whose
-input is ``fe_rst_n AND core_rst_n``. A core reset therefore lowers
-``s_axis_tready`` at once, and the enable stays low until two fe_clk edges after
-the last reset has risen, so no beat is accepted while the logic behind the port
-is in reset. While the ingress enable is low, the write pointer is cleared
+input is ``fe_reset_n`` (the first synchronizer's output) AND ``core_rst_n``.
+Either reset therefore lowers ``s_axis_tready`` at once. The enable stays low
+until two fe_clk edges after both ``fe_reset_n`` and ``core_rst_n`` are high,
+so it never leaves reset before the write pointer, and no beat is accepted
+while the logic behind the port is in reset. ``fe_rst_n`` passes one
+synchronizer only, so no second sample of its release can resolve on another
+edge. While the ingress enable is low, the write pointer is cleared
 synchronously. Entries of the FIFO storage have no reset: their clock gates can
 pass a short pulse when the enable falls asynchronously, but an entry is always
 written again before it is read, because both pointers restart at 0.

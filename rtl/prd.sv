@@ -217,6 +217,7 @@ module prd #(
   prd_hop_gen u_hop_gen (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .hop_start   (hop_start),
     .cell_id     (cell_id),
     .rep_index   (rep_index),

@@ -3,6 +3,8 @@
 module prd_hop_gen (
   input  logic        clk,
   input  logic        rst_n,
+  // only the assertion reads it: scan shift loads every register
+  input  logic        scan_en,
 
   input  logic        hop_start,
   input  logic [26:0] cell_id,
@@ -111,7 +113,9 @@ module prd_hop_gen (
           x2[beam] <= {22'd0, cell_id[9*beam +: 9]};
         end
       end
-      assert (shifting == (state != IDLE));
+      if (!scan_en) begin
+        assert (shifting == (state != IDLE));
+      end
 
       case (state)
         WARMUP: begin

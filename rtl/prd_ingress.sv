@@ -63,10 +63,13 @@ module prd_ingress (
     .rst_fall_n()
   );
 
-  // either reset lowers the ingress enable at once
+  // Either reset lowers the ingress enable at once. The enable is released
+  // from fe_reset_n, not from the port, so it leaves reset two fe_clk edges
+  // after the write pointer and no beat is accepted while the pointer is
+  // held: fe_rst_n has one synchronizer, whose output orders both.
   prd_reset_sync u_enable_reset_sync (
     .clk       (fe_clk),
-    .rst_in_n  (fe_rst_n & core_rst_n),
+    .rst_in_n  (fe_reset_n & core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ingress_enable),
     .rst_fall_n()
@@ -458,8 +461,9 @@ module prd_ingress (
       tone_wr_beam <= packet_beam;
       tone_wr_data <= tone_slot;
 
-      // never into the pair being swept or the waiting pair
-      if (tone_wr_en) begin
+      // never into the pair being swept or the waiting pair; no assertion
+      // on functional state holds while scan_en loads every register
+      if (tone_wr_en && !scan_en) begin
         assert (!(sweep_busy && sweep_pair == tone_wr_pair));
         assert (!(win_pending && win_pending_pair == tone_wr_pair));
       end

@@ -545,8 +545,11 @@ module prd_lane #(
     end else begin
       s8_mismatch <= tags[7].acc && ((check_i != s7_x[15:0]) || (check_q != s7_x[31:16]));
 
-      // the schedule keeps the two ports on different words
-      assert (!(read_en && tags[7].acc && (read_addr == write_addr)));
+      // the schedule keeps the two ports on different words (outside scan
+      // shift, which loads every register)
+      if (!scan_en) begin
+        assert (!(read_en && tags[7].acc && (read_addr == write_addr)));
+      end
     end
   end
 

@@ -113,8 +113,10 @@ module prd_selector #(
     end else begin
       candidate <= |eligible;
 
+      // assertions on functional state hold outside scan shift, which loads
+      // every register
       for (int i = 1; i < LANES; i++) begin
-        if (res_valid[i]) begin
+        if (res_valid[i] && !scan_en) begin
           assert (res_valid[0]);
           assert (res_beam[2*i +: 2] == res_beam[1:0]);
           assert (res_preamble[6*i +: 6] == res_preamble[5:0]);
@@ -207,9 +209,11 @@ module prd_selector #(
         end
       end
 
-      assert ((match & (match - 1'b1)) == '0);
-      if (cand_valid) begin
-        assert (!candidate);
+      if (!scan_en) begin
+        assert ((match & (match - 1'b1)) == '0);
+        if (cand_valid) begin
+          assert (!candidate);
+        end
       end
     end
   end

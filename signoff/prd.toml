@@ -42,7 +42,7 @@ reason = "bits 63 to 60 of a tone beat are ignored, and configuration beats carr
 scheme = "reset"
 from = ["core_rst_n", "fe_rst_n"]
 modes = ["func"]
-reason = "each reset port is asserted asynchronously and released through two-flop reset synchronizers: core_rst_n into u_core_reset_sync (core_clk), fe_rst_n into u_fe_reset_sync (fe_clk), and both together into u_enable_reset_sync (fe_clk), which gives the ingress enable"
+reason = "each reset port is asserted asynchronously and released through two-flop reset synchronizers: core_rst_n into u_core_reset_sync (core_clk), fe_rst_n into u_fe_reset_sync (fe_clk), and u_fe_reset_sync's output with core_rst_n into u_enable_reset_sync (fe_clk), which gives the ingress enable, so fe_rst_n is sampled by one synchronizer only"
 
 [[crossing]]
 scheme = "synchroniser"
