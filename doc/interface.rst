@@ -190,8 +190,9 @@ when:
   ``s_axis_tlast`` are discarded;
 - a window-start packet arrives while it is open; the new packet starts a new
   window;
-- ``fe_rst_n`` or ``core_rst_n`` asserts while it is open.
+- ``fe_rst_n`` asserts while it is open.
 
+A window open at ``core_rst_n`` is discarded without a count.
 After a discarded window the parser takes no tone packet until the next
 window-start packet. A tone packet without a start marker while no window is
 open is discarded up to its ``s_axis_tlast``, without a count.
@@ -218,7 +219,8 @@ packet's ``s_axis_tlast``. A packet that is cut (by a reset, or by a nonzero
 ``s_axis_tuser`` before its ``s_axis_tlast``) commits nothing. A write to an
 address that is not in the map is ignored; later writes to one address in a
 packet override earlier ones. A configuration packet may come between the tone
-packets of an open window; the window goes on after it.
+packets of an open window; the window goes on after it. A malformed packet
+between tone packets leaves the window open too.
 
 The shadow set is copied to the active set when a closed window is handed to
 the sweep. A window is swept with the shadow set as it stood at the hand-off,
@@ -280,7 +282,9 @@ is swept for any beam.
 sweep, at the accumulation of the given pair and preamble in the given step.
 The step counts every step of the sweep from 0 (beams, shifts and steps in sweep
 order). The bit is 0 to 15 for ``I`` and 16 to 31 for ``Q``. A lane number of
-``LANES`` or more, a pair above 11 or a preamble above 47 injects nothing.
+``LANES`` or more, a pair above 11 or a preamble above 47 injects nothing. A
+lane whose ``h`` is 512 or more still counts the mismatch, but lists no
+candidate. Steps above 4,095 cannot be selected; the field does not wrap.
 
 Report stream
 =============
@@ -331,7 +335,8 @@ An invalid entry has every field 0 but beam and rank.
        one included, modulo 65,536
    * - [39:32]
      - windows dropped since the previous status beat (or since the core
-       reset), saturating at 255
+       reset) up to the cycle in which this beat is first presented,
+       saturating at 255
    * - [62:40]
      - 0
    * - [63]
@@ -342,9 +347,9 @@ Throughput
 
 The ingress accepts one beat per fe_clk cycle while the FIFO has room. A window
 of 1,056 beats takes 34.4 us at full rate. The sweep of a window with the full
-grid takes about 1.78 million core cycles (14.8 ms) and must end within the
-window period of 2,688,000 cycles. The bench measures the cycles from the
-hand-off to the last report beat.
+grid takes about 2.37 million core cycles (19.7 ms) at three lanes, counted
+from the last accepted beat of a window to its last report beat, and must end
+within the window period of 2,688,000 cycles.
 
 Where requests meet
 ===================
@@ -363,8 +368,11 @@ Where requests meet
        no waiting window and is not being swept.
    * - Window close and the next packet
      - After the last beat of a window the parser takes no beat until the window
-       is handed to the sweep. The FIFO fills (up to eight beats are accepted
-       after the close) and then holds the stream with ``s_axis_tready`` low.
+       is handed to the sweep. With no window being swept or reported, the
+       hand-off comes within nine core_clk cycles of the fe_clk edge that
+       accepts the window's last beat, and the FIFO does not fill. Otherwise
+       the FIFO fills (up to eight beats are accepted after the close) and
+       then holds the stream with ``s_axis_tready`` low.
    * - Configuration against the sweep
      - A configuration packet changes only the shadow set. The window being
        swept keeps the active set that it was handed with.
@@ -401,8 +409,10 @@ Resets at the ports
        after the release
      - ``m_axis_tvalid`` falls at once; a report in progress is lost
    * - ``fe_rst_n`` low
-     - ``s_axis_tready`` falls at once and stays low until two fe_clk edges
-       after the release
+     - ``s_axis_tready`` falls at once and stays low until four fe_clk edges
+       after the release; beats accepted but not yet parsed are lost: a
+       configuration packet among them commits nothing, and a window that
+       they start is not counted
      - unaffected; a waiting window is swept and reported
    * - both
      - as either

@@ -705,9 +705,11 @@ Reset trees
 
 Each synchronized reset reaches its registers through a buffer tree of its
 own, built on the legal placement before setup repair (flow/reset_tree.tcl).
-A tree starts at the ``test_mode`` bypass gate of its synchronizer. There
-are three: ``rst_n`` and ``rst_fall_n`` from ``u_core_reset_sync``, and
-``fe_reset_n`` from ``u_fe_reset_sync`` in the ingress. The output of
+A tree starts at the ``test_mode`` bypass gate of its synchronizer, or at
+the last gate after it. There are four: ``rst_n`` and ``rst_fall_n`` from
+``u_core_reset_sync``, ``fe_reset_n`` from ``u_fe_reset_sync`` in the
+ingress, and the gate that combines ``fe_reset_n`` with ``core_rst_n`` for
+the two flops of ``u_enable_reset_sync``. The output of
 ``u_enable_reset_sync`` is the ingress enable, which reaches no register
 reset and has no tree.
 
