@@ -74,38 +74,26 @@ sram-timing-selftest:
 	  || { echo "no hold error on the accumulator's A_MEN"; tail -5 build/sram_timing/run.log; exit 1; }
 	@echo "the SRAM timing checks failed the inverted macro clock"
 
-# The bench's scan test (+test=shiftmode, outside the sign-off's twelve runs)
-# with the RTL assertions, which Verilator runs by default: a window in func, 200 to 300 tester cycles
-# of shift, both resets, and a checked window. SHIFT_RTL lists the RTL.
-SHIFT_RTL ?= $(PRD_RTL)
-SHIFT_WORK ?= build/shift_mode/rtl
+# a scan test between two checked windows, with the RTL assertions on
+# (tests/shift_mode_tb.sv)
 shift-mode:
-	@mkdir -p $(SHIFT_WORK)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 8 --output-groups 8 --output-split-cfuncs 1000 \
-	  --x-initial unique --x-assign unique --top-module prd_tb -DFUNCTIONAL -DUNIT_DELAY= -Mdir $(SHIFT_WORK)/obj -o prd_tb \
-	  $(SRAM_CORES) tests/models/sg13g2_clock_gates.v $(SHIFT_RTL) tb/prd_tb.sv > $(SHIFT_WORK)/build.log 2>&1 \
-	  || { tail -20 $(SHIFT_WORK)/build.log; echo "SHIFT MODE FAIL: cannot run: verilator failed"; exit 1; }
-	@timeout 600 $(SHIFT_WORK)/obj/prd_tb +verilator+seed+1 +test=shiftmode +period_ns=8.333 > $(SHIFT_WORK)/run.log 2>&1; status=$$?; \
-	grep -E "^(test|scan test|func|BENCH)|Assertion|%Error" $(SHIFT_WORK)/run.log | head -20; \
-	if [ $$status -ne 0 ] || grep -qE "BENCH FAIL|Assertion failed|%Error" $(SHIFT_WORK)/run.log \
-	  || [ "$$(grep -E '^BENCH' $(SHIFT_WORK)/run.log | tail -1)" != "BENCH PASS" ]; then \
-	  echo "SHIFT MODE FAIL (see $(SHIFT_WORK)/run.log)"; exit 1; \
-	fi; echo "SHIFT MODE PASS"
+	scripts/shift_mode.sh
 
-# the same run with the selector's list assertions enabled in shift mode too;
-# it must stop on an assertion
+# the same run with the selector's assertions left on in shift; it must stop
+# on one of them
 shift-mode-selftest:
 	@mkdir -p build/shift_mode/selector_bad
 	@sed 's/if (!scan_en) begin/if (1'"'"'b1) begin/' rtl/prd_selector.sv > build/shift_mode/selector_bad/prd_selector.sv
 	@! cmp -s rtl/prd_selector.sv build/shift_mode/selector_bad/prd_selector.sv || { echo "the fault was not planted"; exit 1; }
-	@if $(MAKE) --no-print-directory shift-mode SHIFT_WORK=build/shift_mode/selector_bad \
-	  SHIFT_RTL="$(subst $(PRD_ROOT)/rtl/prd_selector.sv,build/shift_mode/selector_bad/prd_selector.sv,$(PRD_RTL))" \
-	  > build/shift_mode/selector_bad.log 2>&1; then \
-	  echo "shift-mode passed the selector's assertions in shift"; exit 1; \
+	@sed 's|^rtl/prd_selector.sv$$|build/shift_mode/selector_bad/prd_selector.sv|' rtl/files.f > build/shift_mode/selector_bad/files.f
+	@grep -qx "build/shift_mode/selector_bad/prd_selector.sv" build/shift_mode/selector_bad/files.f || { echo "the planted file is not listed"; exit 1; }
+	@if scripts/shift_mode.sh build/shift_mode/selector_bad/files.f > build/shift_mode/selector_bad.log 2>&1; then \
+	  echo "shift_mode passed the selector's assertions in shift"; exit 1; \
 	fi
-	@grep -q "prd_selector.sv.*Assertion failed" build/shift_mode/selector_bad/run.log \
-	  || { echo "no failed selector assertion"; tail -5 build/shift_mode/selector_bad.log; exit 1; }
-	@echo "shift-mode failed the selector's assertions left on in shift"
+	@grep -q "^func before the scan test: report checked.* 0 of 25 beats differ" build/shift_mode/selector_bad.log \
+	  && grep -q "prd_selector.sv:[0-9]*: Assertion failed" build/shift_mode/selector_bad.log \
+	  || { echo "no failed selector assertion in shift"; tail -5 build/shift_mode/selector_bad.log; exit 1; }
+	@echo "shift_mode failed the selector's assertions left on in shift"
 
 ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest views-selftest \
 	ingress-reset-selftest shift-mode-selftest

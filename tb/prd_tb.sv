@@ -77,14 +77,6 @@ module prd_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  // While clocks_held is set the functional clocks keep their timing but
-  // reach no port, so that they come back in phase after a scan test, whose
-  // tester clock drives both ports meanwhile.
-  bit clocks_held = 1'b0;
-  logic tester_clk = 1'b0;
-  wire core_clk_port = clocks_held ? tester_clk : core_clk;
-  wire fe_clk_port = clocks_held ? tester_clk : fe_clk;
-
   prd dut (
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -95,8 +87,8 @@ module prd_tb;
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tready (m_axis_tready),
-    .core_clk      (core_clk_port),
-    .fe_clk        (fe_clk_port),
+    .core_clk      (core_clk),
+    .fe_clk        (fe_clk),
     .core_rst_n    (core_rst_n),
     .fe_rst_n      (fe_rst_n),
     .test_mode     (test_mode),
@@ -385,7 +377,7 @@ module prd_tb;
 
   // A beat stays on the bus until the edge that accepts it.
   always @(posedge fe_clk) begin
-    if (s_axis_tvalid && s_axis_tready && !clocks_held) begin
+    if (s_axis_tvalid && s_axis_tready) begin
       accepted_count++;
       if (drv_beat.mark != 0) begin
         mark_seen[drv_beat.mark] = 1'b1;
@@ -478,7 +470,7 @@ module prd_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n && !clocks_held) begin
+    if (core_rst_n) begin
       if (rx_held && (!m_axis_tvalid || m_axis_tdata != rx_held_data || m_axis_tlast != rx_held_last))
         fail($sformatf("report beat %0d changed while m_axis_tready was low: %016h tvalid %0d, then %016h",
                        rx_partial.size(), rx_held_data, m_axis_tvalid, m_axis_tdata));
@@ -735,8 +727,7 @@ module prd_tb;
 
   task automatic test_workload();
     run_case("workload", FULL_SWEEP);
-    // from the acceptance of the window's last beat to the end of its report,
-    // counted at the ports
+    // hand-off to the end of the report, counted at the ports
     $display("FIGURE sweep_cycles %0d", got_status_cycle - mark_cycle[MARK_WINDOW]);
   endtask
 
@@ -1117,81 +1108,6 @@ module prd_tb;
     check_report("tail of a configuration packet after core_rst_n", expect_a, 0, SHORT_SWEEP);
   endtask
 
-  // Scan test between two checked windows (Patchouli-PRD preamble detector:
-  // integration, Scan): both clocks held low, test_mode and then scan_en raised, one 40 ns
-  // tester clock on core_clk and fe_clk for 200 to 300 cycles with random
-  // scan_in, both resets asserted while the clocks are held, and func again
-  // through the resets' minimum lengths. Every RTL assertion stays enabled,
-  // and the report and driver monitors pause while the tester clock runs
-  // (with scan_en high every clock gate is open, so the ports carry
-  // whatever the registers load).
-  task automatic test_shiftmode();
-    logic [63:0] packet[$];
-    int cycles;
-    load_pair();
-    full_config(config_a, packet);
-    stage_config(packet);
-    stage_window(window_a, MARK_WINDOW);
-    send_staged();
-    check_report("func before the scan test", expect_a, 0, SHORT_SWEEP);
-
-    // both functional clocks low
-    do begin
-      @(negedge core_clk);
-      #0.5;
-    end while (fe_clk || near_edge($realtime));
-    clocks_held = 1'b1;
-    #10.0;
-    test_mode = 1'b1;
-    #10.0;
-    scan_en = 1'b1;
-    #10.0;
-    cycles = 200 + int'(stim_random(101));
-    for (int i = 0; i < cycles; i++) begin
-      scan_in = 8'(stim_random(256));
-      #10.0;
-      tester_clk = 1'b1;
-      #20.0;
-      tester_clk = 1'b0;
-      #10.0;
-    end
-    $display("scan test: %0d tester cycles of 40 ns", cycles);
-
-    // resets while the clocks are held, then func
-    fe_rst_n = 1'b0;
-    tx_queue = {};
-    drop_beat();
-    sram_timing::core_reset = 1'b1;
-    sram_timing::reset_time = $realtime;
-    core_rst_n = 1'b0;
-    window_count = 0;
-    rx_held = 1'b0;
-    rx_partial = {};
-    #10.0;
-    scan_en = 1'b0;
-    #10.0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    #10.0;
-    do
-      #0.5;
-    while (core_clk || fe_clk || near_edge($realtime));
-    clocks_held = 1'b0;
-    #(2.0 * core_period);
-    wait_clear(0.0, 0.0);
-    core_rst_n = 1'b1;
-    sram_timing::core_reset = 1'b0;
-    #(1.5 * fe_period);
-    wait_clear(0.0, 0.0);
-    fe_rst_n = 1'b1;
-
-    full_config(config_a, packet);
-    stage_config(packet);
-    stage_window(window_a, MARK_WINDOW);
-    send_staged();
-    check_report("func after the scan test", expect_a, 0, SHORT_SWEEP);
-  endtask
-
   // Register map: unlisted bits, unused addresses, overrides, beam enables,
   // empty shift ranges, out-of-range injections and a configuration packet
   // between the tone packets of an open window. Empty sweeps are checked
@@ -1360,7 +1276,6 @@ module prd_tb;
       "ties": test_ties();
       "resetpkt": test_resetpkt();
       "registers": test_registers();
-      "shiftmode": test_shiftmode();
       default: fatal($sformatf("no test named %s", test_name));
     endcase
     check_quiet(3000);

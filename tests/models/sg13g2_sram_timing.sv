@@ -140,21 +140,13 @@ module sram_port_timing #(
     end
   end
 
-  // Time of the last change that left a pin away from its value at the edge.
-  // A pin's value is compared with the last one seen, so that an evaluation of
-  // its driving logic that leaves it unchanged is not taken for a change.
-  logic                 seen_men = 1'bx;
-  logic                 seen_wen = 1'bx;
-  logic                 seen_ren = 1'bx;
-  logic [ADDR_BITS-1:0] seen_addr = 'x;
-  logic [DATA_BITS-1:0] seen_din = 'x;
-  logic [DATA_BITS-1:0] seen_bm = 'x;
-  always @(men) if (men !== seen_men) begin seen_men = men; if (men !== sampled_men) changed[MEN] = $realtime; end
-  always @(wen) if (wen !== seen_wen) begin seen_wen = wen; if (wen !== sampled_wen) changed[WEN] = $realtime; end
-  always @(ren) if (ren !== seen_ren) begin seen_ren = ren; if (ren !== sampled_ren) changed[REN] = $realtime; end
-  always @(addr) if (addr !== seen_addr) begin seen_addr = addr; if (addr !== sampled_addr) changed[ADDR] = $realtime; end
-  always @(din) if (din !== seen_din) begin seen_din = din; if (din !== sampled_din) changed[DIN] = $realtime; end
-  always @(bm) if (bm !== seen_bm) begin seen_bm = bm; if (bm !== sampled_bm) changed[BM] = $realtime; end
+  // time of the last change that left a pin away from its value at the edge
+  always @(men or sampled_men) if (men !== sampled_men) changed[MEN] = $realtime;
+  always @(wen or sampled_wen) if (wen !== sampled_wen) changed[WEN] = $realtime;
+  always @(ren or sampled_ren) if (ren !== sampled_ren) changed[REN] = $realtime;
+  always @(addr or sampled_addr) if (addr !== sampled_addr) changed[ADDR] = $realtime;
+  always @(din or sampled_din) if (din !== sampled_din) changed[DIN] = $realtime;
+  always @(bm or sampled_bm) if (bm !== sampled_bm) changed[BM] = $realtime;
 
 endmodule
 
