@@ -8,7 +8,9 @@
 # cell on the south or north edge that no longer fits its row takes the
 # next free row on its pin's track. In release 1.2 the global-route stage
 # pushed the port buffers of scan_out[2] and [5] off their pins' tracks,
-# and their wires climbed above the pin's layer.
+# and their wires climbed above the pin's layer. The antenna repair's own
+# legalization leaves cells where they stand but makes them PLACED, so every
+# repair_antennas ends with the port cells FIRM again.
 
 namespace eval prd {
   # edge, reference x, y, orientation, key pin
@@ -107,6 +109,18 @@ namespace eval prd {
     return $moved
   }
 
+  # FIRM again, where they stand; returns how many were not
+  proc port_cells_firm { } {
+    set count 0
+    foreach {inst spot} [port_cells] {
+      if { [$inst getPlacementStatus] != "FIRM" } {
+        $inst setPlacementStatus FIRM
+        incr count
+      }
+    }
+    return $count
+  }
+
   proc port_overlaps { boxes inst x0 y0 x1 y1 } {
     dict for {other box} $boxes {
       lassign $box ox0 oy0 ox1 oy1
@@ -137,5 +151,20 @@ if { [info commands ::prd_detailed_placement_tool] == "" } {
       utl::info FLW 1030 "$moved port cells set back on their spots after a new size"
     }
     uplevel 1 [list ::prd_detailed_placement_tool {*}$args]
+  }
+}
+
+# repair_antennas with the port cells FIRM after it: in run 59 the fill
+# stage's antenna repair, which inserted one diode, left output2032 PLACED
+# on its spot
+if { [info commands ::prd_repair_antennas_tool] == "" } {
+  rename ::repair_antennas ::prd_repair_antennas_tool
+  proc ::repair_antennas { args } {
+    set result [uplevel 1 [list ::prd_repair_antennas_tool {*}$args]]
+    set firm [prd::port_cells_firm]
+    if { $firm } {
+      utl::info FLW 1033 "$firm port cells FIRM again after the antenna repair"
+    }
+    return $result
   }
 }
