@@ -41,8 +41,11 @@ Release 1.3, not declared
 Run 56, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
 9748320, signed off the base and met both antenna rules of the abstract and
 the skew target with 109 ps or more to spare, but its ECO failed sign-off's
-electrical check on one pin (handoff_3.rst). Release 1.3 waits for a full
-run of the flow that fixes it.
+electrical check on one pin (handoff_3.rst). Run 59, the same make of
+8186461 with the RTL's ingress and assertion mends, passed both sign-offs
+(the ECO after one fix of its legalization) but missed the skew target on
+both databases and left one port cell PLACED (handoff_4.rst). Release 1.3
+waits for a full run of the flow that meets every own check.
 
 Release 1.2
 -----------

@@ -65,3 +65,5 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 56,handoff_3.rst,6_final ECO (make signoff of 9748320; sign-off FAIL electrical 305 fF of 300; power 96.244 mW; 2710 of 54412 changed),0.083,0.00,0.229,0.052,,0,56.6,54685,903999,,,,2.151,0.491,562,0.56,
 57,handoff_3.rst,6_final ECO (passes 4 and 5 again on run 56's copy with corridors in the last pass; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,
 58,handoff_3.rst,6_final ECO (as run 57 with two rounds of corridors at four threads; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,
+59,handoff_4.rst,6_final base (make signoff of 8186461; sign-off PASS; power 95.720 mW; own checks: skew and port cells fail),0.167,0.00,0.242,0.055,,0,,,911134,,,,2.157,0.678,346,0.62,
+59,handoff_4.rst,6_final ECO (eco/eco.tcl of fb8ddc8 on run 59's base; sign-off PASS; power 95.974 mW; 2369 of 54149 changed; own checks: skew and port cells fail),0.108,0.00,0.209,0.040,,0,,,899556,,,,2.257,0.721,487,0.49,

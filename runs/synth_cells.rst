@@ -11,17 +11,17 @@ Made by ``make synth``, which runs::
 =============== ========= =========== ======= ===== ==========
 Unit            Instances Logic cells Buffers Flops Area (um2)
 =============== ========= =========== ======= ===== ==========
-prd_lane        3         27,141      654     3,240 388,002   
-prd_selector    1         7,268       152     1,384 119,237   
+prd_lane        3         27,000      619     3,240 387,308   
+prd_selector    1         7,453       156     1,384 119,468   
 prd_diff_former 1         3,421       39      273   44,393    
-prd_ingress     1         1,356       58      671   40,028    
+prd_ingress     1         1,351       58      671   40,050    
 prd_tone_buffer 1         733         7       446   25,514    
-prd_report      1         1,681       131     167   23,671    
-prd_hop_gen     1         1,406       33      224   21,431    
-prd_sweep_ctrl  1         976         14      276   19,971    
+prd_report      1         1,613       131     167   23,251    
+prd_hop_gen     1         1,399       34      224   21,565    
+prd_sweep_ctrl  1         972         15      276   19,974    
 prd_config      1         441         0       366   18,772    
 prd_reset_sync  1         12          0       3     227       
 prd (top level) 1         1           0       0     7         
 --------------- --------- ----------- ------- ----- ----------
-Total                     44,436      1,088   7,050 701,253   
+Total                     44,396      1,059   7,050 700,529   
 =============== ========= =========== ======= ===== ==========
