@@ -163,18 +163,9 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     }
   }
   # Cells that the pass left as they were are locked, so that legalization
-  # moves only new and resized cells.
+  # moves only new and resized cells (flow/port_hold.tcl).
   prd_route_mode func $view
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
-         [odb::dbStringProperty_find $inst prd_port_spot] == "NULL" &&
-         [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [prd::lock_unchanged $before]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

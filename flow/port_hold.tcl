@@ -121,6 +121,58 @@ namespace eval prd {
     return $count
   }
 
+  # Locks the cells that a pass left as they were (placement and master as in
+  # before), so that legalization moves only new, resized and swapped cells.
+  # Port cells stay FIRM: replace_cell leaves a resized cell PLACED, and
+  # unlocking made two port buffers PLACED in run 56. The port cells are set on
+  # their spots first (port_cells_seat), and a cell that stands where a
+  # resized port cell now sits is left unlocked for legalization to move: a
+  # port buffer sized down by run 59's power recovery went back to its own
+  # row, where a locked hold buffer stood, and legalization failed (DPL-0033).
+  proc lock_unchanged { before } {
+    set block [ord::get_db_block]
+    set moved [port_cells_seat]
+    if { $moved } {
+      utl::info FLW 1030 "$moved port cells set back on their spots after a new size"
+    }
+    set seats {}
+    foreach {inst spot} [port_cells] {
+      set name [$inst getName]
+      if { ![dict exists $before $name] ||
+           [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+        set box [$inst getBBox]
+        lappend seats [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set locked {}
+    set freed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+           [odb::dbStringProperty_find $inst prd_port_spot] == "NULL" &&
+           [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+        set box [$inst getBBox]
+        set in_seat 0
+        foreach seat $seats {
+          lassign $seat x0 y0 x1 y1
+          if { [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax] } {
+            set in_seat 1
+          }
+        }
+        if { $in_seat } {
+          incr freed
+          continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if { $freed } {
+      utl::info FLW 1032 "$freed unchanged cells left unlocked where port cells now sit"
+    }
+    return $locked
+  }
+
   proc port_overlaps { boxes inst x0 y0 x1 y1 } {
     dict for {other box} $boxes {
       lassign $box ox0 oy0 ox1 oy1

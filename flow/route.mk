@@ -63,5 +63,24 @@ export PRD_ROUTE_REPAIR_ROUNDS = 1
 # within 0.02 ns below it came six more, with 0.37 to 1.43 ns. The ECO moved
 # the branches 7 ps less than the tree.
 export PRD_USEFUL_ROOM = 0.02
+# The core_clk tree is balanced again on the first round's extracted view
+# (flow/skew_balance.tcl). The plan's skew limit is 0.6 ns at slow, over the
+# registers and macro pins; the goal leaves room for the change that
+# routing again makes and for the ECO, which on run 59 widened the spread
+# by 0.043 ns. Replayed on run 59's routed base (on its extracted view, not
+# routed again), goal 0.45 sized three tree buffers up and put seven buffers
+# ahead of early subtrees, for 1.625 to 2.055 ns.
+export PRD_SKEW_GOAL = 0.45
+# a delayed subtree's latest sink stays this far before the latest sink, ns
+export PRD_SKEW_GUARD = 0.03
+# delay that one balancing buffer is taken to add when a subtree is chosen,
+# ns; one that adds more and passes the guard is taken out again
+export PRD_SKEW_STEP = 0.10
+# groups whose latest sink comes after this quantile of every sink get
+# their driver one size up
+export PRD_SKEW_LATE = 0.999
+# rounds of balancing buffers, one buffer a subtree each
+export PRD_SKEW_LEVELS = 3
+export PRD_SKEW_CELL = sg13g2_buf_2
 # shift-mode constraints, for hold repair across the one tester clock
 export PRD_SDC_SHIFT = $(PRD_ROOT)/constraints/shift.sdc

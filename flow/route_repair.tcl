@@ -13,6 +13,7 @@
 
 source $::env(FLOW_DIR)/route_view.tcl
 source $::env(FLOW_DIR)/useful_trim.tcl
+source $::env(FLOW_DIR)/skew_balance.tcl
 
 set block [ord::get_db_block]
 set rounds $::env(PRD_ROUTE_REPAIR_ROUNDS)
@@ -22,12 +23,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set shift [prd_route_figures "route repair, round $round, shift"]
   prd_route_mode func $view
   set func [prd_route_figures "route repair, round $round, func"]
-  # late useful-skew branches, first round only
+  # late useful-skew branches and the tree's balance, first round only
   set late {}
+  set balance 0
   if { $round == 1 } {
     set late [prd_useful_late "route repair, round $round"]
+    set balance [prd_skew_needed "route repair, round $round"]
   }
-  if { ![llength $late] && [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 &&
+  if { ![llength $late] && !$balance && [dict get $func setup] >= 0 && [dict get $func hold] >= 0 && [dict get $shift hold] >= 0 &&
        [dict get $func slew] == 0 && [dict get $func cap] == 0 } {
     utl::info FLW 972 "route repair: the extracted view passes after [expr { $round - 1 }] rounds"
     break
@@ -38,6 +41,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   global_route -start_incremental
   if { [llength $late] } {
     prd_useful_trim $late "route repair, round $round"
+  }
+  if { $balance } {
+    prd_skew_balance "route repair, round $round"
   }
   # run 14's third round stopped in repair_design (ORD-2018) and took the
   # whole routed stage with it, so a failed repair only ends the repairs of
