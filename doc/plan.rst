@@ -1097,6 +1097,29 @@ register to come before the plain tree's latest one. On a copy of run
 over registers and macro pins fell from 0.578 to 0.446 ns, with setup slack
 from +0.235 to +0.226 ns (run 55, runs/handoff_3.rst).
 
+Routing also moves the plain tree's branches against each other. On run
+59's routed base the registers and macro pins came from 1.479 to 2.157 ns
+at slow, 0.678 ns of skew, while the same tree read 1.767 to 2.145 ns on
+placement parasitics both at the tree stage and on the final database: the
+tree was not changed after the tree stage, but the extraction took its
+branches from 0.05 ns later to 0.40 ns earlier than their estimate. The
+earliest were the eight registers behind u_diff_former's gate copy split5,
+which hangs on a level-5 buffer; the latest the three behind lane 2's
+copy split112, whose leaf buffer drives four gate copies over 200 um. So
+the route repair's first extracted view also balances the tree
+(flow/skew_balance.tcl). Each leaf net is a group: the registers and macro
+pins that its driver clocks. A group whose latest sink comes after 99.9%
+of all sinks gets its driver, and the first tree buffer above it, one size
+up. Then, in up to three passes, one buffer (prd_skew_bal_*) goes ahead of
+the highest tree cell whose sinks all come more than 0.45 ns before the
+latest sink, where its own latest sink stays 0.13 ns before the latest
+(0.1 ns that a buffer is taken to add, and 0.03 ns of guard); a buffer
+that takes its subtree past the guard is taken out again. The useful-skew
+branches count in the spread and are not moved. Setup and hold repair
+follow in the same round. On run 59's extracted view, before routing
+again, it sized three buffers up and put seven ahead of subtrees, the
+highest of them ahead of half the gated tree, for 1.625 to 2.055 ns.
+
 Drivers sized for their wires at global route
 ---------------------------------------------
 
