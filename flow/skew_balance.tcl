@@ -152,13 +152,6 @@ proc ::prd_skew_balance { label } {
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set goal $::env(PRD_SKEW_GOAL)
   set guard $::env(PRD_SKEW_GUARD)
-  # names go on from those that an earlier balance gave
-  set count 0
-  foreach inst [$block getInsts] {
-    if { [regexp {^prd_skew_bal_(\d+)$} [$inst getName] -> number] } {
-      set count [expr { max($count, $number + 1) }]
-    }
-  }
 
   # late groups: their driver, and the tree buffer above it, one size up
   set sinks [prd_skew_sinks]
@@ -234,13 +227,11 @@ proc ::prd_skew_balance { label } {
           set cell sg13g2_buf_4
         }
         lassign [$driver getLocation] x y
-        set name prd_skew_bal_$count
         set pin_name [[$input getMTerm] getName]
         insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin "[$driver getName]/$pin_name"]] \
           -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
-          -buffer_name $name -net_name prd_skew_bal_net_$count
-        incr count
-        # the new buffer drives the pin, whatever name it took
+          -buffer_name prd_skew_bal_ -net_name prd_skew_bal_net_
+        # insert_buffer appends a number of its own to the names
         set new_net [[$driver findITerm $pin_name] getNet]
         $new_net setSigType CLOCK
         set name [[prd_useful_driver $new_net] getName]
