@@ -1107,18 +1107,24 @@ earliest were the eight registers behind u_diff_former's gate copy split5,
 which hangs on a level-5 buffer; the latest the three behind lane 2's
 copy split112, whose leaf buffer drives four gate copies over 200 um. So
 the route repair's first extracted view also balances the tree
-(flow/skew_balance.tcl). Each leaf net is a group: the registers and macro
-pins that its driver clocks. A group whose latest sink comes after 99.9%
-of all sinks gets its driver, and the first tree buffer above it, one size
-up. Then, in up to three passes, one buffer (prd_skew_bal_*) goes ahead of
-the highest tree cell whose sinks all come more than 0.45 ns before the
-latest sink, where its own latest sink stays 0.13 ns before the latest
-(0.1 ns that a buffer is taken to add, and 0.03 ns of guard); a buffer
-that takes its subtree past the guard is taken out again. The useful-skew
-branches count in the spread and are not moved. Setup and hold repair
-follow in the same round. On run 59's extracted view, before routing
-again, it sized three buffers up and put seven ahead of subtrees, the
-highest of them ahead of half the gated tree, for 1.625 to 2.055 ns.
+(flow/skew_balance.tcl). Each leaf net is a group: the registers and
+macro pins that its driver clocks. A group whose latest sink comes after
+99.9% of all sinks gets its driver, and the first tree buffer above it, one
+size up. Sizing brings the plain tree's latest register earlier, so the
+sizes go back if a useful-skew register then comes within 0.02 ns of it.
+Then, in up to three passes, one buffer (prd_skew_bal_*) goes ahead of the
+highest tree cell whose sinks all come more than 0.45 ns before the latest
+sink, where, delayed by the 0.12 ns that a buffer is taken to add, its own
+latest sink stays 0.03 ns before the latest and its useful-skew registers
+0.02 ns before the plain tree's latest register. The useful-skew trim runs
+before the balance, and setup and hold repair after it, in the same round.
+
+The balance takes out no buffer that it inserted: destroying cells in the
+incremental global route where it had inserted its buffers ended the route
+session with a segmentation fault when the nets were routed again (run 61,
+runs/handoff_5.rst). On run 59's extracted view, before routing again, it
+sized three buffers up and put 17 ahead of subtrees, for 1.603 to
+2.059 ns.
 
 Drivers sized for their wires at global route
 ---------------------------------------------

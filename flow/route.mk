@@ -68,14 +68,14 @@ export PRD_USEFUL_ROOM = 0.02
 # registers and macro pins; the goal leaves room for the change that
 # routing again makes and for the ECO, which on run 59 widened the spread
 # by 0.043 ns. Replayed on run 59's routed base (on its extracted view, not
-# routed again), goal 0.45 sized three tree buffers up and put seven buffers
-# ahead of early subtrees, for 1.625 to 2.055 ns.
+# routed again), goal 0.45 sized three tree buffers up and put 17 buffers
+# ahead of early subtrees, for 1.603 to 2.059 ns.
 export PRD_SKEW_GOAL = 0.45
 # a delayed subtree's latest sink stays this far before the latest sink, ns
 export PRD_SKEW_GUARD = 0.03
 # delay that one balancing buffer is taken to add when a subtree is chosen,
-# ns; one that adds more and passes the guard is taken out again
-export PRD_SKEW_STEP = 0.10
+# ns; on run 59's and run 60's extracted views one added 0.05 to 0.116 ns
+export PRD_SKEW_STEP = 0.12
 # groups whose latest sink comes after this quantile of every sink get
 # their driver one size up
 export PRD_SKEW_LATE = 0.999

@@ -39,16 +39,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set before [prd_route_cells]
   remove_fillers
   global_route -start_incremental
-  # The balance moves the plain tree's latest register, so the useful-skew
-  # branches are judged against it again afterwards: in run 60, trimmed
-  # before the balance, a useful-skew register came 0.020 ns after the plain
-  # tree's latest.
-  if { $balance } {
-    prd_skew_balance "route repair, round $round"
-    set late [prd_useful_late "route repair, round $round, after the balance"]
-  }
+  # The balance keeps the useful-skew registers that the trim leaves before
+  # the plain tree's latest register (flow/skew_balance.tcl). A trim after
+  # the balance, in the same incremental global route, ended the session
+  # with a segmentation fault when the nets were routed again (run 61).
   if { [llength $late] } {
     prd_useful_trim $late "route repair, round $round"
+  }
+  if { $balance } {
+    prd_skew_balance "route repair, round $round"
   }
   # run 14's third round stopped in repair_design (ORD-2018) and took the
   # whole routed stage with it, so a failed repair only ends the repairs of

@@ -10,15 +10,20 @@
 #
 # On the extracted view each leaf net is one group: the registers and macro
 # pins that its driver clocks. A group whose latest sink comes after the
-# PRD_SKEW_LATE quantile of every sink gets its driver one size up; then
-# every group whose earliest sink lies more than PRD_SKEW_GOAL before the
-# latest sink gets buffers (prd_skew_bal_*) ahead of its driver, as long as
-# its own latest sink stays PRD_SKEW_GUARD before that. The registers on
-# useful-skew branches count in the spread and are not moved. Setup and
-# hold repair follow in the same round, and the nets are routed again.
+# PRD_SKEW_LATE quantile of every sink gets its driver, and the first tree
+# buffer above it, one size up; the sizes go back if a useful-skew register
+# then comes within PRD_USEFUL_ROOM of the plain tree's latest register.
+# Then, in up to PRD_SKEW_LEVELS passes, one buffer (prd_skew_bal_*) goes
+# ahead of the highest tree cell whose sinks all come more than
+# PRD_SKEW_GOAL before the latest sink, where its own latest sink stays
+# PRD_SKEW_GUARD before the latest, and its useful-skew registers
+# PRD_USEFUL_ROOM before the plain tree's latest, once delayed by
+# PRD_SKEW_STEP. The useful-skew branches are not moved. Setup and hold
+# repair follow in the same round, and the nets are routed again.
 
-# core_clk sinks: {pin arrival leaf_net}; falling-edge registers from the
-# falling edge
+# core_clk sinks: {pin arrival leaf_net kind}; falling-edge registers from
+# the falling edge. The kind is the clock-tree check's: macro, useful
+# (leaf driver prd_skew_useful_*), balanced (other prd_skew_*) or plain.
 proc ::prd_skew_sinks { } {
   set half [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
   set sinks {}
@@ -50,13 +55,27 @@ proc ::prd_skew_sinks { } {
       if { $driver != "NULL" && [regexp {^sg13g2_inv_} [[$driver getMaster] getName]] } {
         set arrival [expr { $arrival - $half }]
       }
-      lappend sinks [list $pin $arrival $net]
+      set driver_name [expr { $driver == "NULL" ? "" : [$driver getName] }]
+      set kind [expr { [$master isBlock] ? "macro" : [regexp {^prd_skew_useful_} $driver_name] ? "useful" :
+                       [regexp {^prd_skew_} $driver_name] ? "balanced" : "plain" }]
+      lappend sinks [list $pin $arrival $net $kind]
     }
   }
   if { ![llength $sinks] } {
     utl::error FLW 1050 "skew balance: no core_clk register or macro pin timed"
   }
   return $sinks
+}
+
+# latest arrival of the sinks of one kind, -1e30 without one
+proc ::prd_skew_latest { sinks kind } {
+  set latest -1e30
+  foreach sink $sinks {
+    if { [lindex $sink 3] == $kind } {
+      set latest [expr { max($latest, [lindex $sink 1]) }]
+    }
+  }
+  return $latest
 }
 
 # {earliest latest} over every sink
@@ -101,11 +120,13 @@ proc ::prd_skew_input { driver } {
   return NULL
 }
 
-# every net of the tree above the sinks: name -> {net earliest latest parent}
+# every net of the tree above the sinks:
+# name -> {net earliest latest parent latest_useful}
 proc ::prd_skew_tree { sinks } {
   set tree [dict create]
   foreach sink $sinks {
-    lassign $sink pin arrival net
+    lassign $sink pin arrival net kind
+    set useful [expr { $kind == "useful" ? $arrival : -1e30 }]
     for { set depth 0 } { $net != "NULL" && $depth < 40 } { incr depth } {
       set key [$net getName]
       set parent NULL
@@ -117,33 +138,16 @@ proc ::prd_skew_tree { sinks } {
         }
       }
       if { [dict exists $tree $key] } {
-        lassign [dict get $tree $key] net low high parent
-        dict set tree $key [list $net [expr { min($low, $arrival) }] [expr { max($high, $arrival) }] $parent]
+        lassign [dict get $tree $key] net low high parent latest_useful
+        dict set tree $key [list $net [expr { min($low, $arrival) }] [expr { max($high, $arrival) }] $parent \
+          [expr { max($latest_useful, $useful) }]]
       } else {
-        dict set tree $key [list $net $arrival $arrival $parent]
+        dict set tree $key [list $net $arrival $arrival $parent $useful]
       }
       set net $parent
     }
   }
   return $tree
-}
-
-# takes a balancing buffer out again: its loads go back to its input net
-proc ::prd_skew_unbuffer { name } {
-  set block [ord::get_db_block]
-  set buffer [$block findInst $name]
-  set feed [[$buffer findITerm A] getNet]
-  set out [[$buffer findITerm X] getNet]
-  foreach iterm [$out getITerms] {
-    if { [$iterm getInst] != $buffer } {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  if { [llength [$out getITerms]] == 0 } {
-    odb::dbNet_destroy $out
-  }
 }
 
 # inside global_route -start_incremental
@@ -158,6 +162,7 @@ proc ::prd_skew_balance { label } {
   set arrivals [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
   set bound [lindex $arrivals [expr { int(floor($::env(PRD_SKEW_LATE) * ([llength $arrivals] - 1))) }]]
   set sized {}
+  set masters {}
   dict for {key group} [prd_skew_groups $sinks] {
     lassign $group net low high
     if { $high <= $bound } {
@@ -174,6 +179,7 @@ proc ::prd_skew_balance { label } {
           set new sg13g2_buf_[expr { $size * 2 }]
           replace_cell [$driver getName] $new
           lappend sized [$driver getName]
+          lappend masters $master
           utl::report [format "  late  %-60s %.3f ns: %s %s to %s" $key $high [$driver getName] $master $new]
         }
         # a buffer under a clock gate: the gate's own feed too
@@ -189,15 +195,35 @@ proc ::prd_skew_balance { label } {
     }
   }
 
+  # Sizing brings the plain tree's latest register earlier. Every
+  # useful-skew register must stay PRD_USEFUL_ROOM before it, as the trim
+  # before the balance left them (flow/useful_trim.tcl), so the sizes go
+  # back if one does not.
+  set room $::env(PRD_USEFUL_ROOM)
+  if { [llength $sized] } {
+    set sinks [prd_skew_sinks]
+    set plain [prd_skew_latest $sinks plain]
+    set useful [prd_skew_latest $sinks useful]
+    if { $useful > $plain - $room } {
+      foreach name $sized master $masters {
+        replace_cell $name $master
+      }
+      utl::report [format "  late  sizes taken back: a useful-skew register at %.3f ns, the plain tree's latest at %.3f ns" \
+        $useful $plain]
+      set sized {}
+    }
+  }
+
   # early subtrees: a buffer ahead of the highest tree cell whose sinks all
-  # come too early and stay within the guard once delayed
+  # come too early and stay within the guard once delayed, and whose
+  # useful-skew registers stay PRD_USEFUL_ROOM before the plain tree's latest
   set inserted 0
-  set refused {}
   for { set pass 0 } { $pass < $::env(PRD_SKEW_LEVELS) } { incr pass } {
     set sinks [prd_skew_sinks]
     lassign [prd_skew_spread $sinks] low high
     set floor [expr { $high - $goal }]
     set ceiling [expr { $high - $guard }]
+    set useful_ceiling [expr { [prd_skew_latest $sinks plain] - $room }]
     set tree [prd_skew_tree $sinks]
     set children [dict create]
     set roots {}
@@ -214,14 +240,14 @@ proc ::prd_skew_balance { label } {
     while { [llength $pending] } {
       set key [lindex $pending 0]
       set pending [lrange $pending 1 end]
-      lassign [dict get $tree $key] net early late
+      lassign [dict get $tree $key] net early late parent latest_useful
       if { $early >= $floor } {
         continue
       }
       set driver [prd_useful_driver $net]
       set input [expr { $driver == "NULL" ? "NULL" : [prd_skew_input $driver] }]
-      if { $input != "NULL" && ![regexp {^prd_skew_useful_} [$driver getName]] && $key ni $refused &&
-           $late + $::env(PRD_SKEW_STEP) <= $ceiling } {
+      if { $input != "NULL" && ![regexp {^prd_skew_useful_} [$driver getName]] &&
+           $late + $::env(PRD_SKEW_STEP) <= $ceiling && $latest_useful + $::env(PRD_SKEW_STEP) <= $useful_ceiling } {
         set cell $::env(PRD_SKEW_CELL)
         if { [regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]] } {
           set cell sg13g2_buf_4
@@ -240,33 +266,30 @@ proc ::prd_skew_balance { label } {
       }
       if { [dict exists $children $key] } {
         lappend pending {*}[dict get $children $key]
-      } elseif { $input == "NULL" || $late + $::env(PRD_SKEW_STEP) > $ceiling } {
+      } elseif { $input == "NULL" || $late + $::env(PRD_SKEW_STEP) > $ceiling ||
+                 $latest_useful + $::env(PRD_SKEW_STEP) > $useful_ceiling } {
         utl::report [format "  early %-60s %.3f to %.3f ns: no room below %.3f ns" $key $early $late $high]
       }
     }
     if { ![llength $added] } {
       break
     }
-    # a buffer that took its subtree past the ceiling comes out again
-    set tree [prd_skew_tree [prd_skew_sinks]]
-    set kept 0
+    # Each buffer stays: taking one out again (odb::dbInst_destroy) in the
+    # incremental global route that inserted it is what the trim after the
+    # balance did in run 61, whose routing again then ended in a
+    # segmentation fault. A subtree past either ceiling is reported.
+    set sinks [prd_skew_sinks]
+    set useful_ceiling [expr { [prd_skew_latest $sinks plain] - $room }]
+    set tree [prd_skew_tree $sinks]
+    set kept [llength $added]
     foreach entry $added {
       lassign $entry name key early late
       set after [expr { [dict exists $tree $key] ? [lindex [dict get $tree $key] 2] : 1e30 }]
-      if { $after > $ceiling } {
-        prd_skew_unbuffer $name
-        lappend refused $key
-        utl::report [format "  early %-60s %.3f to %.3f ns: buffer %s would take it to %.3f ns, taken out" \
-          $key $early $late $name $after]
-      } else {
-        utl::report [format "  early %-60s %.3f to %.3f ns: buffer %s, now to %.3f ns" $key $early $late $name $after]
-        incr kept
-      }
+      set after_useful [expr { [dict exists $tree $key] ? [lindex [dict get $tree $key] 4] : 1e30 }]
+      set note [expr { $after > $ceiling || $after_useful > $useful_ceiling ? ", past a ceiling" : "" }]
+      utl::report [format "  early %-60s %.3f to %.3f ns: buffer %s, now to %.3f ns%s" $key $early $late $name $after $note]
     }
     incr inserted $kept
-    if { !$kept } {
-      break
-    }
   }
   lassign [prd_skew_spread [prd_skew_sinks]] low high
   utl::info FLW 1052 [format "%s: %d tree buffers sized up, %d buffers ahead of early subtrees; registers and macro pins %.3f to %.3f ns before routing again" \
