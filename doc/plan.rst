@@ -1122,9 +1122,11 @@ before the balance, and setup and hold repair after it, in the same round.
 The balance takes out no buffer that it inserted: destroying cells in the
 incremental global route where it had inserted its buffers ended the route
 session with a segmentation fault when the nets were routed again (run 61,
-runs/handoff_5.rst). On run 59's extracted view, before routing again, it
-sized three buffers up and put 17 ahead of subtrees, for 1.603 to
-2.059 ns.
+runs/handoff_5.rst). In run 63 the first extracted view read 1.507 to
+2.188 ns; the balance sized three buffers up and put 24 ahead of subtrees,
+for 1.642 to 2.092 ns before routing again, and the own clock-tree check
+read 0.428 ns of skew on the routed base and 0.481 ns on the ECO, which
+does not balance the tree again.
 
 Drivers sized for their wires at global route
 ---------------------------------------------

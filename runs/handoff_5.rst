@@ -128,3 +128,28 @@ self-tests on both databases, passed; the clock-tree and port-cell lines::
 The ECO's skew is 0.053 ns wider than the base's: eco/eco.tcl does not
 balance the tree, and its resizing and the new kit's cells move the sinks
 later unevenly.
+
+Run 63
+------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 0764e82 with an
+empty build folder, 14:31 to 20:16. The flow repeated run 62's route
+repair line for line (1.507 to 2.188 ns, three sizes, 24 buffers, 1.642 to
+2.092 ns). Both sign-offs gave SIGNOFF PASS (base 29 checks, ECO 30), and
+every own check with its self-test passed on both databases, as did the
+four-state, ingress reset-release and scan-shift simulations and the views
+check (16 views, manifest written)::
+
+    base  setup +0.105 ns, hold at fast +0.068 ns (func and shift), 95.835 mW, IR 0.060%
+    eco   setup +0.067 ns, hold at fast +0.054 / +0.046 ns, 96.080 mW, IR 0.060%
+    base  PASS core_clk_slow: insertion 2.059 ns (limit 2.7), skew 0.428 ns (limit 0.6)
+    base  PASS core_clk_slow_useful: latest useful-skew register 2.004 ns, latest plain-tree register 2.037 ns
+    base  PASS port_cells: every port cell of 3_place holds its spot in 4_1_cts, 5_1_grt, 5_2_route, 5_route, 6_final
+    eco   PASS core_clk_slow: insertion 2.171 ns (limit 2.7), skew 0.481 ns (limit 0.6)
+    eco   PASS core_clk_slow_useful: latest useful-skew register 2.062 ns, latest plain-tree register 2.171 ns
+    eco   PASS port_cells: every port cell of 3_place holds its spot in 5_eco_1, 5_eco_2, 5_eco_3, 5_eco_4, 5_eco_swap, 6_final
+    eco   PASS changed: 2582 of 54182 base instances (4.77%, limit 10%)
+
+The testbench passed 16 of 16 runs with 99.10% line and 97.42% branch
+coverage, and 26 of 30 general and 17 of 20 control mutants were caught.
+The layout picture was not redrawn from this run.

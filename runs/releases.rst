@@ -44,8 +44,11 @@ the skew target with 109 ps or more to spare, but its ECO failed sign-off's
 electrical check on one pin (handoff_3.rst). Run 59, the same make of
 8186461 with the RTL's ingress and assertion mends, passed both sign-offs
 (the ECO after one fix of its legalization) but missed the skew target on
-both databases and left one port cell PLACED (handoff_4.rst). Release 1.3
-waits for a full run of the flow that meets every own check.
+both databases and left one port cell PLACED (handoff_4.rst). Run 63, the
+same make of 0764e82 with the tree balanced in the route repair, passed
+both sign-offs and every own check on both databases (handoff_5.rst).
+Release 1.3 waits for ``signoff run signoff/prd_eco.toml --release`` on
+run 63's ECO database.
 
 Release 1.2
 -----------

@@ -67,3 +67,9 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 58,handoff_3.rst,6_final ECO (as run 57 with two rounds of corridors at four threads; partial sign-off),0.083,0.00,,0.050,,,,,,,,,,,,,
 59,handoff_4.rst,6_final base (make signoff of 8186461; sign-off PASS; power 95.720 mW; own checks: skew and port cells fail),0.167,0.00,0.242,0.055,,0,,,911134,,,,2.157,0.678,346,0.62,
 59,handoff_4.rst,6_final ECO (eco/eco.tcl of fb8ddc8 on run 59's base; sign-off PASS; power 95.974 mW; 2369 of 54149 changed; own checks: skew and port cells fail),0.108,0.00,0.209,0.040,,0,,,899556,,,,2.257,0.721,487,0.49,
+60,handoff_5.rst,6_final base (make signoff of 79c3a60 stopped after the base GDS; flow figures; own checks by hand: useful-skew fails),0.267,0.00,,,,,,,911362,,,,2.078,0.428,355,0.64,
+61,handoff_5.rst,5_2_route base (make signoff of b998458; the route session ended with a segmentation fault in the route repair's first round),,,,,,,,,,,,,,,,,
+62,handoff_5.rst,6_final base (run 61's build at 0764e82 from the global route; partial sign-off; own checks pass),0.105,0.00,,0.068,,,,,911598,,,,2.059,0.428,357,0.64,
+62,handoff_5.rst,6_final ECO (make eco on run 62's base; no sign-off; own checks pass; 2582 of 54182 changed),,,,,,,,,901677,,,,2.171,0.481,688,0.69,
+63,handoff_5.rst,6_final base (make signoff of 0764e82; sign-off PASS; power 95.835 mW; every own check passes),0.105,0.00,,0.068,,0,,54175,911598,,,,2.059,0.428,357,0.64,
+63,handoff_5.rst,6_final ECO (make signoff of 0764e82; sign-off PASS; power 96.080 mW; 2582 of 54182 changed; every own check passes),0.067,0.00,,0.046,,0,,54560,901677,,,,2.171,0.481,688,0.69,
