@@ -26,8 +26,8 @@ CONSTRAINT_INPUTS = flow/prd.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layer_rc.tcl flow/place.mk flow/geometry.tcl flow/scan_chains.tcl flow/pins.tcl flow/global_place.tcl \
-	flow/place_repair.tcl flow/port_cells.tcl flow/port_hold.tcl flow/reset_tree.tcl
-CTS_INPUTS = flow/cts.mk flow/clock_gates.tcl flow/clock_sizing.tcl flow/useful_skew.tcl flow/scan_reorder.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
+	flow/place_repair.tcl flow/port_cells.tcl flow/port_hold.tcl flow/reset_tree.tcl flow/macro_diodes.tcl
+CTS_INPUTS = flow/cts.mk flow/macro_diodes.tcl flow/clock_gates.tcl flow/clock_sizing.tcl flow/useful_skew.tcl flow/scan_reorder.tcl flow/post_cts.tcl $(CONSTRAINT_INPUTS)
 ROUTE_INPUTS = flow/route.mk flow/grt_sizing.tcl flow/route_view.tcl flow/route_repair.tcl flow/useful_trim.tcl flow/skew_balance.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py constraints/shift.sdc \
 	flow/pin_corridors.tcl flow/pin_joins.py eco/views_antenna.py flow/port_hold.tcl flow/route_corridors.tcl
 

@@ -1,5 +1,8 @@
-# port cells at the pins, then the reset trees
+# port cells at the pins, the macro inputs' diodes, then the reset trees
 source $::env(FLOW_DIR)/port_cells.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
+prd::macro_input_diodes
+detailed_placement
 source $::env(FLOW_DIR)/reset_tree.tcl
 
 # setup repair on the legal placement, then legalize again
@@ -7,6 +10,8 @@ source $::env(FLOW_DIR)/reset_tree.tcl
 # misses by nanoseconds is an RTL fix, not a sizing one.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20 -setup_margin 0.0
+# diodes beside the gates that the macros drive, on the repaired netlist
+prd::macro_load_diodes
 detailed_placement
 check_placement
 estimate_parasitics -placement

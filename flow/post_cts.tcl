@@ -264,3 +264,9 @@ foreach port {core_clk fe_clk} {
   }
   utl::info FLW 961 "$port: $trunk of [dict size $counts] tree nets on the trunk rule, $all leaf drivers"
 }
+
+# the macro clock inputs' diodes on the built tree's leaf nets
+# (flow/macro_diodes.tcl), after the trunk count, which takes every load that
+# is not a buffer for a leaf driver
+source $::env(FLOW_DIR)/macro_diodes.tcl
+prd::macro_clock_diodes
