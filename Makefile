@@ -46,7 +46,8 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 .PHONY: FORCE synth floorplan place cts grt route final gds early check-floorplan check-floorplan-selftest ci-flow ci-flow-selftest \
 	place-image final-image lane-image place-report final-report check-outline check-clock-tree check-hold-buffers check-tm2 check-scan-shift checks check-clock-tree-selftest \
-	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff check-port-cells check-port-cells-selftest
+	check-hold-buffers-selftest check-tm2-selftest checks-selftest signoff check-port-cells check-port-cells-selftest \
+	check-antenna-gds check-antenna-gds-selftest
 
 synth: $(FLOW_RESULTS)/1_synth.odb runs/synth_cells.rst
 
@@ -195,7 +196,13 @@ check-port-cells: $(FINAL_ODB)
 	  $(OPENROAD) -no_init -exit scripts/check_port_cells.tcl > $(CHECK_LOGS)/port_cells.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ port cells" $(CHECK_LOGS)/port_cells.log; exit $$status
 
-checks: check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift check-port-cells
+# antenna ratios on the GDS, the macros' own metal and gates included
+ANTENNA_THREADS ?= 4
+check-antenna-gds: $(FINAL_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	$(PYTHON) scripts/check_antenna_gds.py $(FINAL_GDS) prd $(CHECK_LOGS)/antenna_gds $(ANTENNA_THREADS)
+
+checks: check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift check-port-cells check-antenna-gds
 
 # Each self-test plants faults in a copy held in memory, or in a layout of its
 # own, and passes only when the check fails on every planted fault.
@@ -266,7 +273,26 @@ check-port-cells-selftest: $(FLOW_RESULTS)/6_final.odb
 	@test `grep -c "^FAIL port_cell_" $(CHECK_LOGS)/port_cells_selftest.log` -eq 3 || { echo "check_port_cells failed beyond the planted faults"; exit 1; }
 	@echo "check_port_cells failed the bad case on every planted fault alone"
 
-checks-selftest: check-port-cells-selftest check-floorplan-selftest check-clock-tree-selftest check-resets-selftest check-hold-buffers-selftest check-tm2-selftest
+# An inverter's input with 400 um of Metal2: alone, and with a diode joined
+# only through Metal3, the check must fail on the planted gate; with the diode
+# joined on Metal2 it must pass.
+check-antenna-gds-selftest:
+	@mkdir -p build/checks/antenna_bad
+	@for kind in bare diode above; do \
+	  $(KLAYOUT_PYTHON) tests/cases/antenna_bad/make_layout.py $$kind build/checks/antenna_bad/$$kind.gds || exit 1; \
+	  $(PYTHON) scripts/check_antenna_gds.py build/checks/antenna_bad/$$kind.gds antenna_bad build/checks/antenna_bad/$$kind 2 \
+	    > build/checks/antenna_bad/$$kind.log 2>&1; echo $$? > build/checks/antenna_bad/$$kind.rc; \
+	done
+	@for kind in bare above; do \
+	  test `cat build/checks/antenna_bad/$$kind.rc` -eq 1 || { echo "check_antenna_gds passed the $$kind case"; exit 1; }; \
+	  grep -q "^FAIL antenna_gds: Ant.b_Metal2: 2 markers" build/checks/antenna_bad/$$kind.log || { echo "no Metal2 failure on the $$kind case's gates"; exit 1; }; \
+	done
+	@test `cat build/checks/antenna_bad/diode.rc` -eq 0 && grep -q "^PASS antenna_gds" build/checks/antenna_bad/diode.log \
+	  || { echo "check_antenna_gds failed the diode joined on Metal2"; cat build/checks/antenna_bad/diode.log; exit 1; }
+	@echo "check_antenna_gds failed the bare gate and the diode joined above the gate's layer, and passed the diode joined on Metal2"
+
+checks-selftest: check-port-cells-selftest check-floorplan-selftest check-clock-tree-selftest check-resets-selftest check-hold-buffers-selftest check-tm2-selftest \
+	check-antenna-gds-selftest
 
 # Everything from a clean build folder: the base to GDS, its sign-off and own
 # checks, then the kit-update ECO, its sign-off and own checks, and the

@@ -96,7 +96,7 @@ shift-mode-selftest:
 	@echo "shift_mode failed the selector's assertions left on in shift"
 
 ci-selftests: ci-flow-selftest scan-shift-selftest fourstate-selftest kit-update-selftest sram-timing-selftest views-selftest \
-	ingress-reset-selftest shift-mode-selftest
+	ingress-reset-selftest shift-mode-selftest check-antenna-gds-selftest
 
 # the flow to global placement with its checks, then the early sign-off check
 # of the placed database in both modes and the floorplan check
