@@ -13,11 +13,13 @@
 # 2.0 um2 of diffusion.
 #
 # The diodes hold their spots like the port cells (flow/port_hold.tcl): FIRM,
-# dont_touch, with a recorded spot (edge "south" for diodes that stack
+# with a recorded spot (edge "south" for diodes that stack
 # upwards from the pins of a macro flipped about the x axis, "north" for the
 # others), so that no later legalization moves them and scripts/check_port_cells.tcl
 # compares them in every stage's database. The property prd_macro_pin names
-# the macro pin that each one protects.
+# the macro pin that each one protects. They are not dont_touch, since
+# repair that buffers a net in front of some of its loads cannot take a
+# dont_touch load along (RSZ-3006).
 #
 # Left out: inputs tied to a constant, whose tie cell (fanout 1, a driver of
 # 0.30 or 0.39 um2 of diffusion, over the 0.16 um2 from which the kit counts a
@@ -180,13 +182,7 @@ namespace eval prd {
         incr placed
       }
     }
-    # supplies first: global_connect leaves a dont_touch cell's pins open
     global_connect
-    foreach inst [$block getInsts] {
-      if { [odb::dbStringProperty_find $inst prd_macro_pin] != "NULL" } {
-        $inst setDoNotTouch true
-      }
-    }
     utl::info FLW 1063 "macro inputs: $placed diodes at the pins, $clocks of them on clock inputs to join after the tree; $tied tied inputs left to their tie cells"
   }
 
@@ -204,9 +200,7 @@ namespace eval prd {
       if { [$iterm getNet] == "NULL" } {
         utl::error FLW 1064 "macro clock input $macro_name/$pin_name has no net after the tree"
       }
-      $inst setDoNotTouch false
       [$inst findITerm A] connect [$iterm getNet]
-      $inst setDoNotTouch true
       incr joined
     }
     utl::info FLW 1065 "macro clock inputs: $joined diodes joined to the tree's leaf nets"
@@ -244,9 +238,6 @@ namespace eval prd {
       }
     }
     global_connect
-    foreach diode $diodes {
-      $diode setDoNotTouch true
-    }
     utl::info FLW 1066 "macro outputs: $count diodes beside the gates that they drive"
   }
 }
