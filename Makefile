@@ -202,7 +202,8 @@ check-antenna-gds: $(FINAL_GDS)
 	@mkdir -p $(CHECK_LOGS)
 	$(PYTHON) scripts/check_antenna_gds.py $(FINAL_GDS) prd $(CHECK_LOGS)/antenna_gds $(ANTENNA_THREADS)
 
-checks: check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift check-port-cells check-antenna-gds
+CHECKS = check-outline check-clock-tree check-resets check-hold-buffers check-tm2 check-scan-shift check-port-cells
+checks: $(CHECKS) check-antenna-gds
 
 # Each self-test plants faults in a copy held in memory, or in a layout of its
 # own, and passes only when the check fails on every planted fault.
@@ -303,21 +304,36 @@ checks-selftest: check-port-cells-selftest check-floorplan-selftest check-clock-
 # if any of them failed.
 # SIGNOFF_ARGS=--record writes both configurations' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# the antenna check of each GDS runs beside the sign-offs (check-antenna-gds
+# is the same command)
+ANTENNA_GDS = run_antenna() { $(PYTHON) scripts/check_antenna_gds.py $$2 prd $(PRD_ROOT)/build/checks/$$1/antenna_gds $(ANTENNA_THREADS) \
+	> $(PRD_ROOT)/build/checks/$$1/antenna_gds.log 2>&1; }; run_antenna
 SIGNOFF_BASE_LOG = $(PRD_ROOT)/build/signoff_base.log
 signoff:
 	rm -rf $(FLOW_WORK) $(KIT_UPDATE) $(PRD_ROOT)/build/checks $(SIGNOFF_BASE_LOG)
 	$(MAKE) gds
-	@signoff run signoff/prd.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_BASE_LOG) 2>&1 & base_job=$$!; \
-	status=0; eco=1; \
+	@mkdir -p $(PRD_ROOT)/build/checks/base $(PRD_ROOT)/build/checks/eco; \
+	$(ANTENNA_GDS) base $(FLOW_RESULTS)/6_final.gds & antenna_base=$$!; \
+	signoff run signoff/prd.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_BASE_LOG) 2>&1 & base_job=$$!; \
+	status=0; eco=1; antenna_eco=; \
 	$(MAKE) eco || { status=1; eco=0; }; \
-	if [ $$eco -eq 1 ]; then signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; fi; \
+	if [ $$eco -eq 1 ]; then \
+	  $(ANTENNA_GDS) eco $(FLOW_WORK)/results/ihp-sg13g2/prd/eco/6_final.gds & antenna_eco=$$!; \
+	  signoff run signoff/prd_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	fi; \
 	wait $$base_job || status=1; \
 	echo "sign-off of the base, from $(SIGNOFF_BASE_LOG):"; cat $(SIGNOFF_BASE_LOG); \
-	$(MAKE) -k check-floorplan checks checks-selftest fourstate ingress-reset shift-mode || status=1; \
+	$(MAKE) -k check-floorplan $(CHECKS) checks-selftest fourstate ingress-reset shift-mode || status=1; \
 	if [ $$eco -eq 1 ]; then \
-	  $(MAKE) -k eco-checks eco-checks-selftest checks CHECK_VARIANT=eco || status=1; \
+	  $(MAKE) -k eco-checks eco-checks-selftest $(CHECKS) CHECK_VARIANT=eco || status=1; \
 	  $(MAKE) views || status=1; \
 	fi; \
+	for variant in base eco; do \
+	  job=$$antenna_base; [ $$variant = eco ] && job=$$antenna_eco; \
+	  if [ -z "$$job" ]; then echo "FAIL antenna_gds: no $$variant GDS"; status=1; continue; fi; \
+	  wait $$job || status=1; \
+	  echo "antenna ratios on the $$variant GDS:"; cat $(PRD_ROOT)/build/checks/$$variant/antenna_gds.log; \
+	done; \
 	exit $$status
 
 # flow to global placement, held to constraints, macros and supplies
