@@ -979,6 +979,52 @@ nearest row is the sliver beside bank 1 (even). In release 1.1 the port
 buffers were placed with their logic, up to 580 um from their pins, and 44
 output nets reached their driver only through Metal4 or Metal5.
 
+Macro pin diodes
+----------------
+
+An SRAM macro's input pin brings its own wire inside the macro to the
+antenna ratio of its gate: the abstracts give up to 16.4 um2 of Metal2
+(``ANTENNAPARTIALMETALAREA``) on 0.20085 um2 of gate, 41% of the kit's
+cumulative ratio of 200 (``ANTENNACUMAREARATIO``). The router's antenna
+check reads the routed wires and does not see that wire, nor the macro's
+gates. A net from a register to an accumulator address pin that climbs to
+Metal4 leaves the pin's lower part, Metal1 to Metal3, joined to no
+diffusion, and on the GDS of run 63's flow ``B_ADDR[4]`` of lane 0's
+accumulator reads 227 on Metal3.
+
+Each macro input whose net a logic cell drives therefore has an
+sg13g2_antennanp of its own (flow/macro_diodes.tcl, after the port cells at
+placement). It stands in the first free row outside the macro's keep-out,
+on the macro's pin edge, with its pin under the macro pin's Metal2 track,
+or a site or more to the side where a neighbour holds the track, and a row
+further out where the nearest row is full. The wire then drops straight from
+the pin onto the diode on Metal2, and every layer of the pin's part of the
+net joins the diode's 2.0 um2 of diffusion, over the 0.16 um2 from which
+the kit counts a diode. The diodes keep their spots like the port cells:
+FIRM, with a recorded spot, so that scripts/check_port_cells.tcl
+compares them in every stage's database. The clock inputs' diodes are
+placed with the others but joined to the leaf nets only after the tree is
+built, since the tree builder takes every load of a clock net for a sink.
+The inputs tied to a constant keep no diode of their own: their tie cell
+drives that pin alone and stands beside it, and its 0.30 or 0.39 um2 of
+output diffusion counts as a diode.
+
+A macro output's wire inside the macro counts towards the gates that it
+drives in the same way, so each gate that a macro output drives has a diode
+beside it too, placed after placement's setup repair and legalized with the
+cells.
+
+The antenna ratios with the macros' own metal and gates are measured on the
+GDS by scripts/check_antenna_gds.py: the kit's KLayout antenna deck in a
+stricter form, written from the kit's own deck at run time, in which a
+diode or driver counts on a layer only when the metal up to that layer
+joins it. The kit's deck as written lets a diode anywhere on a net protect
+every layer, and passes a gate whose diode is joined only above the gate's
+part of the net (the check's ``above`` case). The sign-off's antenna check
+reads the database's wires and its DRC leaves antennas aside, so neither
+measures this; signoff/pending holds the item with a reason that starts
+with 'tool:', and the own check stands in.
+
 Parasitics and margins
 ----------------------
 
