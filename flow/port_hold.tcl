@@ -194,13 +194,48 @@ namespace eval prd {
   }
 }
 
-# detailed_placement with the port cells on their spots
+# A macro pin's diode (flow/macro_diodes.tcl, property prd_macro_pin) back on
+# the pin's net where repair left it on the other side of a buffer that it
+# put in front of the pin. Repair changed both nets already, so the routing
+# that follows the repair routes them again either way.
+namespace eval prd {
+  proc macro_diodes_rejoin { } {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+      set property [odb::dbStringProperty_find $inst prd_macro_pin]
+      if { $property == "NULL" } {
+        continue
+      }
+      set diode_pin [$inst findITerm A]
+      if { [$diode_pin getNet] == "NULL" } {
+        # a clock input's diode before the tree is built
+        continue
+      }
+      lassign [$property getValue] macro_name pin_name
+      set net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
+      if { $net != "NULL" && [$diode_pin getNet] != $net } {
+        $diode_pin disconnect
+        $diode_pin connect $net
+        incr count
+      }
+    }
+    return $count
+  }
+}
+
+# detailed_placement with the port cells on their spots and the macro pins'
+# diodes on their pins' nets
 if { [info commands ::prd_detailed_placement_tool] == "" } {
   rename ::detailed_placement ::prd_detailed_placement_tool
   proc ::detailed_placement { args } {
     set moved [prd::port_cells_seat]
     if { $moved } {
       utl::info FLW 1030 "$moved port cells set back on their spots after a new size"
+    }
+    set rejoined [prd::macro_diodes_rejoin]
+    if { $rejoined } {
+      utl::info FLW 1067 "$rejoined macro pin diodes back on their pins' nets after repair"
     }
     uplevel 1 [list ::prd_detailed_placement_tool {*}$args]
   }
