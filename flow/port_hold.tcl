@@ -243,10 +243,17 @@ if { [info commands ::prd_detailed_placement_tool] == "" } {
 
 # repair_antennas with the port cells FIRM after it: in run 59 the fill
 # stage's antenna repair, which inserted one diode, left output2032 PLACED
-# on its spot
+# on its spot. Where PRD_ANTENNA_MARGIN is set (flow/route.mk), the repair
+# works to that margin under the kit's ratios: the router reads its wires as
+# abstracts, and the drawn layout of run 64 read two gates of standard cells
+# at 200.7 and 203.1 on the GDS (scripts/check_antenna_gds.py) that the
+# router's check passed.
 if { [info commands ::prd_repair_antennas_tool] == "" } {
   rename ::repair_antennas ::prd_repair_antennas_tool
   proc ::repair_antennas { args } {
+    if { [info exists ::env(PRD_ANTENNA_MARGIN)] && "-ratio_margin" ni $args } {
+      lappend args -ratio_margin $::env(PRD_ANTENNA_MARGIN)
+    }
     set result [uplevel 1 [list ::prd_repair_antennas_tool {*}$args]]
     set firm [prd::port_cells_firm]
     if { $firm } {

@@ -8,6 +8,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_hold.tcl
 # layer adjustments stand in flow/fastroute.tcl; antennas are repaired after it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# repair_antennas in the stages that source flow/port_hold.tcl works to 15%
+# under the kit's ratios: the router's abstract wires read under the drawn
+# layout's areas (flow/port_hold.tcl)
+export PRD_ANTENNA_MARGIN = 15
 # drivers sized for their wires on the global-route view (flow/grt_sizing.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_sizing.tcl
 # paths within this slack of failing, ns: run 35 lost 0.40 ns on its worst
