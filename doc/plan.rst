@@ -989,8 +989,12 @@ cumulative ratio of 200 (``ANTENNACUMAREARATIO``). The router's antenna
 check reads the routed wires and does not see that wire, nor the macro's
 gates. A net from a register to an accumulator address pin that climbs to
 Metal4 leaves the pin's lower part, Metal1 to Metal3, joined to no
-diffusion, and on the GDS of run 63's flow ``B_ADDR[4]`` of lane 0's
-accumulator reads 227 on Metal3.
+diffusion. On run 64's GDS (run 63's flow, without these diodes) the gate
+behind ``B_ADDR[4]`` of lane 0's accumulator read 226.1 from Metal3 on, and
+a gate inside tone bank 0 (even) 203.2 from Metal4 on; two gates of
+standard cells read 203.1 and 200.7, which the router's check passed, and
+global routing's antenna repair now works to a 15% margin under the kit's
+ratios (PRD_ANTENNA_MARGIN, flow/port_hold.tcl).
 
 Each macro input whose net a logic cell drives therefore has an
 sg13g2_antennanp of its own (flow/macro_diodes.tcl, after the port cells at
@@ -1002,7 +1006,10 @@ the pin onto the diode on Metal2, and every layer of the pin's part of the
 net joins the diode's 2.0 um2 of diffusion, over the 0.16 um2 from which
 the kit counts a diode. The diodes keep their spots like the port cells:
 FIRM, with a recorded spot, so that scripts/check_port_cells.tcl
-compares them in every stage's database. The clock inputs' diodes are
+compares them in every stage's database. They are not dont_touch, so that
+repair can buffer a net in front of some of its loads, and every
+legalization first puts a diode that repair left on the driver's side of
+such a buffer back on its pin's net. The clock inputs' diodes are
 placed with the others but joined to the leaf nets only after the tree is
 built, since the tree builder takes every load of a clock net for a sink.
 The inputs tied to a constant keep no diode of their own: their tie cell

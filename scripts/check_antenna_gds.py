@@ -25,6 +25,8 @@ import xml.etree.ElementTree as ET
 DECK = os.path.join("ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "rule_decks")
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 TIMEOUT_S = 4 * 3600
+RATIOS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+          "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 
 # the kit's text, its stricter form, and how often the text must occur
 EDITS = (
@@ -100,15 +102,31 @@ def main():
     items = root.find("items")
     markers = {}
     places = {}
+    gates = {}
     for item in (items if items is not None else []):
         category = (item.findtext("category") or "?").strip("'")
         markers[category] = markers.get(category, 0) + 1
         values = [v.text or "" for v in item.iter("value")]
         places.setdefault(category, []).extend(values[:1])
+        # the cumulative ratio of the rule's layer, from the marker's properties
+        layer = category.split("_", 1)[-1]
+        key = RATIOS.get(layer)
+        ratio = None
+        for value in values[1:]:
+            found = re.match(r"\[#(\w+)\] float: (\S+)", value)
+            if found and found.group(1) == key:
+                ratio = float(found.group(2))
+        corner = re.match(r"polygon: \(([-\d.]+),([-\d.]+)", values[0]) if values else None
+        if corner and ratio is not None:
+            spot = (round(float(corner.group(1)), 1), round(float(corner.group(2)), 1))
+            lowest = gates.get(spot, (ratio, layer))
+            gates[spot] = (max(ratio, lowest[0]), layer if METALS.index(layer) < METALS.index(lowest[1]) else lowest[1])
     print(f"antenna_gds: {len(categories)} rules of the deck, {sum(markers.values())} markers, top {top}, {gds}")
     failures = 0
     for category in sorted(markers):
         failures += fail("antenna_gds", f"{category}: {markers[category]} markers, first {places[category][0][:160]}")
+    for (x, y), (ratio, layer) in sorted(gates.items(), key=lambda entry: -entry[1][0]):
+        print(f"  gate polygon at x {x} y {y} um: cumulative ratio {ratio:.1f} from {layer} on")
     if failures:
         return 1
     print("PASS antenna_gds: no marker on any rule")
