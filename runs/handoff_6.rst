@@ -73,5 +73,18 @@ detailed_placement wrapper puts such a diode back on its pin's net
 (FLW-1067); on a copy of that database it rejoined the 34, and none on a
 second call. Run 66 itself runs the flow without that rejoin.
 
-When this record was written (12:35), run 66 was in the fill stage's
-corridor routing of the base; its GDS, sign-offs and own checks had not run.
+The base's GDS was written at 12:53. The run was then stopped, before its
+sign-offs, the ECO and the own checks, and check_antenna_gds.py ran on a copy
+of that GDS by hand, with 14 threads (12:54 to 13:19). It failed on one
+gate, 10 markers (Ant.b, Metal3 to TopMetal2)::
+
+    gate at x 436.5 y 423.6 um, inside tone bank 0 (odd): 226.3 from Metal3
+
+Run 64's four gates read no marker. The gate lies inside the macro under
+the pins A_BIST_CLK, A_BIST_MEN, A_CLK and A_MEN (macro x 435.4 to
+437.4 um); A_BIST_* are tied, A_CLK's net is driven by a skew-balance
+buffer of the route repair (prd_skew_27765) and A_MEN's by _151340_
+(sg13g2_nor2_1). The gate was not traced to its pin. In run 66's
+6_final.odb, 659 of the 694 macro pin diodes stood on their pin's net and
+35 on the driver's side of a repair buffer (none of them on these pins);
+main's rejoin (55d7f37) was not in this run.

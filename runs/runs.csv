@@ -75,4 +75,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 63,handoff_5.rst,6_final ECO (make signoff of 0764e82; sign-off PASS; power 96.080 mW; 2582 of 54182 changed; every own check passes),0.067,0.00,,0.046,,0,,54560,901677,,,,2.171,0.481,688,0.69,
 64,handoff_6.rst,6_final base (make gds of ff3220c; no sign-off; check_antenna_gds fails: 4 gates over 200 on the GDS),,,,,,,,,,,,,,,,,
 65,handoff_6.rst,5_1_grt base (make signoff of 6828f1f; stopped in global routing: RSZ-3006 on a dont_touch macro pin diode),,,,,,,,,,,,,,,,,
-66,handoff_6.rst,5_2_route base (make signoff of 9c64729; still routing when recorded; 694 macro pin diodes and 336 load diodes; global routing passed),,,,,,,,,,,,,,,,,
+66,handoff_6.rst,6_final base (make signoff of 9c64729 stopped after the base GDS; 694 macro pin diodes and 336 load diodes; check_antenna_gds fails: 1 gate at 226.3),,,,,,,,,,,,,,,,,
