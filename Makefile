@@ -51,12 +51,21 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 synth: $(FLOW_RESULTS)/1_synth.odb runs/synth_cells.rst
 
+# The SRAM abstracts that the flow reads (flow/config.mk), rewritten only when
+# their content changes
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAM_LEF_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+MACRO_LEFS = $(addprefix $(FLOW_WORK)/macro_lef/,$(SRAM_LEF_NAMES))
+$(MACRO_LEFS) &: FORCE
+	$(PYTHON) scripts/macro_antenna_lef.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_WORK)/macro_lef \
+	  $(addprefix $(SRAM_LEF_DIR)/,$(SRAM_LEF_NAMES))
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) $@
 
 # the netlist read with the flow's constraints; they change without a new netlist
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/constraints.sha
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/constraints.sha $(MACRO_LEFS)
 	cp flow/prd.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 

@@ -16,7 +16,10 @@ export PRD_SDC_FUNC = $(PRD_ROOT)/constraints/func.sdc
 # SRAM views by path, since the platform lacks the two-port macro
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+# The macros' abstracts as the project Makefile writes them into the work
+# folder (scripts/macro_antenna_lef.py): each input pin's antenna gate area
+# carries the macro's own wire, which the router's antenna check leaves out.
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(WORK_HOME)/macro_lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)

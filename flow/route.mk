@@ -10,7 +10,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_hold.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # repair_antennas in the stages that source flow/port_hold.tcl works to 15%
 # under the kit's ratios: the router's abstract wires read under the drawn
-# layout's areas (flow/port_hold.tcl)
+# layout's areas (flow/port_hold.tcl). The macros' own wire is in their
+# abstracts' gate areas (scripts/macro_antenna_lef.py).
 export PRD_ANTENNA_MARGIN = 15
 # drivers sized for their wires on the global-route view (flow/grt_sizing.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_sizing.tcl
@@ -31,6 +32,9 @@ export PRD_GRT_SIZE_PASSES = 3
 # detailed route, ECO and fill
 # Plain fill only, since the kit's decap cells break M1.b beside some cells.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# the antenna repair after detailed routing works to the same margin and
+# holds the port cells, as in global routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/port_hold.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # passes of the ECO stage (flow/eco.tcl), which follows the route repair in
 # the detailed routing session: sizing, a buffer at the driver of each net
