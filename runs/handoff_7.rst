@@ -1,0 +1,76 @@
+Run 67: macro abstracts with their own wire in the antenna gate area
+===================================================================
+
+Run 66 (handoff_6.rst) left one gate over the antenna limit on the base's
+GDS, 226.3 from Metal3 inside tone bank 0 (odd). This record covers the
+trace of that gate, the change that it led to (doc/plan.rst, Macro pin
+diodes) and run 67, which judged main's flow in full. The RTL, the
+testbench, the constraints, the outline and the pins are run 63's.
+
+Run 66's gate
+-------------
+
+Traced by hand on run 66's files, with KLayout's netlist extraction on the
+macro cell RM_IHPSG13_1P_512x64_c2_bm_bist of its GDS and with OpenROAD on
+its 6_final.odb and 6_final.def:
+
+- The two gate polygons (x 436.5, y 423.6 and 425.2 um; 0.2009 um2 of gate
+  together) join 8.97 um2 of the macro's own Metal2 and 0.18 um2 of Metal1,
+  which reach the macro's edge at x 438.84 to 439.10 um: pin ``A_ADDR[0]``
+  (net8228, driven by wire8238, an sg13g2_buf_16). The pins named in
+  handoff_6.rst (A_BIST_CLK, A_BIST_MEN, A_CLK, A_MEN) are not on it.
+- net8228's diode, macro_diode_364, stood under the pin, 15.7 um below the
+  macro's edge, as placed. The router came in to the pin on Metal3 and
+  joined the diode through Metal4, and the driver only through Metal4 and
+  Metal5, so the pin's part of the net up to Metal3 reached no diffusion.
+- check_antennas on the net read a cumulative 180.7 on Metal3, with 1.0
+  from Metal2: the router's check takes the pin's ``ANTENNAGATEAREA``
+  (0.20085 um2) and leaves out its ``ANTENNAPARTIALMETALAREA`` (8.90 um2,
+  a ratio of 44.3). With it, 180.7 + 44.3 = 225.0, against 226.3 drawn.
+
+Since 543b9c6 the flow reads run-time copies of the SRAM abstracts
+(scripts/macro_antenna_lef.py) whose input pins' gate areas carry that wire,
+5% stricter than drawn, and the antenna repair after detailed routing works
+to the same 15% margin as the one after global routing (PRE_DETAIL_ROUTE_TCL
+sources flow/port_hold.tcl). With those copies, check_antennas by hand
+found, on run 66's 6_final.def, one net: net8228 at 245.8; on run 64's,
+three: ``B_ADDR[4]`` of lane 0's accumulator and ``A_DIN[6]`` of tone bank
+0 (even), the two macro gates over the limit on that GDS, and ``A_DIN[26]``
+of tone bank 0 (odd). With the kit's abstracts it found none on either.
+
+Run 67
+------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 543b9c6 with an
+empty build folder, started 14:26. ``make ci`` passed (rc 0) on another
+clean clone of 543b9c6 with an empty HOME, beside it.
+
+Antenna repair in the base's flow::
+
+    placement     694 macro input diodes (10 on clock inputs), 1,366 tied inputs to their tie cells, 336 load diodes
+    global route  149 violations at the 15% margin; 88 jumpers and 95 diodes, then 0
+    detailed route 11 violations at the margin; 22 diodes, then check_antennas 0
+    route repair  25 macro pin diodes back on their pins' nets; 7, 1, 0 violations (23 diodes)
+    fill stage    2, then 1 violation in the port corridors' repair (5 diodes)
+
+The base's GDS was written at 18:09. check_antenna_gds.py on it, beside the
+sign-off with four threads (18:09 to 18:42): PASS, no marker on any rule::
+
+    antenna_gds: 31 rules of the deck, 0 markers, top prd, .../base/6_final.gds
+
+Run 64's four gates and run 66's gate read no marker.
+
+The base's sign-off (``signoff run signoff/prd.toml``, beside the ECO) had
+passed 27 checks when the run was stopped at 20:30, with none failed: lock,
+design, size, structure, crossings, bench, placement, antenna, electrical,
+parasitics, slack, corners, grid, exceptions, clocks, sdc, constrained,
+coverage, routing, lvs, macros, power, ir, equiv, gatesim, mutants and
+rtl. Its DRC (the kit's deck and the extra rules), levels, goals, faults
+and record had not ended, so it gave no verdict, and its figures were not
+read.
+
+The ECO started at 18:09; its first pass ended at 19:02, and the extracted
+view passed before pass 2, which then ran its power recovery (1,842 of
+5,826 combinational cells one size down) and routed again. The run was
+stopped in that pass, so the ECO's GDS, its antenna check and its sign-off,
+and the own checks of both databases, did not run.
