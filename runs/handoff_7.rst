@@ -61,7 +61,7 @@ sign-off with four threads (18:09 to 18:42): PASS, no marker on any rule::
 Run 64's four gates and run 66's gate read no marker.
 
 The base's sign-off (``signoff run signoff/prd.toml``, beside the ECO) had
-passed 27 checks when the run was stopped at 20:30, with none failed: lock,
+passed 27 checks when the run was stopped at 20:37, with none failed: lock,
 design, size, structure, crossings, bench, placement, antenna, electrical,
 parasitics, slack, corners, grid, exceptions, clocks, sdc, constrained,
 coverage, routing, lvs, macros, power, ir, equiv, gatesim, mutants and
