@@ -990,13 +990,10 @@ ratio of that wire alone (``ANTENNAMAXAREACAR``). The router's antenna
 check (check_antennas, repair_antennas) takes the pin's gate area and
 leaves that wire out. A net from a register to an accumulator address pin
 that climbs to Metal4 leaves the pin's lower part, Metal1 to Metal3, joined
-to no diffusion. On run 64's GDS (run 63's flow, without the measures
-below) the gate behind ``B_ADDR[4]`` of lane 0's accumulator read 226.1
-from Metal3 on, and a gate inside tone bank 0 (even) 203.2 from Metal4 on;
-two gates of standard cells read 203.1 and 200.7, which the router's check
-passed, and the antenna repairs after global and after detailed routing
-now work to a 15% margin under the kit's ratios (PRD_ANTENNA_MARGIN,
-flow/port_hold.tcl).
+to no diffusion. The antenna repairs after global and after detailed
+routing work to a 15% margin under the kit's ratios (PRD_ANTENNA_MARGIN,
+flow/port_hold.tcl), since gates of standard cells that the router's check
+passes can still read just over the limit on the GDS.
 
 The flow therefore reads run-time copies of the two SRAM abstracts
 (scripts/macro_antenna_lef.py, written by the project Makefile into the
@@ -1005,15 +1002,9 @@ the pin's own ratio r and the limit R = 200, a routed metal area A on gate
 g' = g (1 - r/R) reaches R exactly when the drawn (A + r g)/g does, and the
 copy states g' times 0.95, so the router reads each macro input 5% stricter
 than the drawn layout. For ``A_ADDR[0]`` of the tone banks that is 0.1477
-um2 for 0.20085. The copies change nothing else. check_antennas with them
-on run 66's routed base (flow of 9c64729) found one net, ``A_ADDR[0]`` of
-tone bank 0 (odd) at 245.8, the one gate over the limit on that GDS
-(226.3); on run 64's it found ``B_ADDR[4]`` of lane 0 and ``A_DIN[6]`` of
-tone bank 0 (even), the two macro gates over the limit there, and
-``A_DIN[26]`` of tone bank 0 (odd). With the kit's abstracts it found none
-on either. The global-route and detailed-route antenna repairs, and the
-sign-off's antenna check, which reads the database's macro abstracts, then
-see these pins as drawn.
+um2 for 0.20085. The copies change nothing else. The global-route and
+detailed-route antenna repairs, and the sign-off's antenna check, which
+reads the database's macro abstracts, then see these pins as drawn.
 
 Each macro input whose net a logic cell drives therefore has an
 sg13g2_antennanp of its own (flow/macro_diodes.tcl, after the port cells at
@@ -1024,11 +1015,11 @@ further out where the nearest row is full, so that the shortest join from
 the pin to the diode is a straight Metal2 drop, and every layer of the
 pin's part of the net then joins the diode's 2.0 um2 of diffusion, over the
 0.16 um2 from which the kit counts a diode. The router may still join it
-higher: on run 66, ``A_ADDR[0]`` of tone bank 0 (odd) came in on Metal3
-and reached its diode only through Metal4, and its gate read 226.3 from
-Metal3 on. The abstracts' gate areas above make the router's repair see
-such a net. The diodes keep their spots like the port cells:
-FIRM, with a recorded spot, so that scripts/check_port_cells.tcl
+only on a layer above the one on which it reaches the pin, so that the
+pin's part of the net below that layer reaches no diffusion; the
+abstracts' gate areas above make the router's repair see such a net. The
+diodes keep their spots like the port cells: FIRM, with a recorded spot,
+so that scripts/check_port_cells.tcl
 compares them in every stage's database. They are not dont_touch, so that
 repair can buffer a net in front of some of its loads, and every
 legalization first puts a diode that repair left on the driver's side of
@@ -1055,8 +1046,7 @@ reads the database's wires against the abstracts that the database holds,
 which are the copies above, so it sees the pins' own wire as the abstracts
 state it but not the drawn macros, and its DRC leaves antennas aside;
 signoff/pending holds the item with a reason that starts with 'tool:', and
-the own check stands in. On run 67 (543b9c6) the own check passed the
-base's GDS with no marker.
+the own check stands in. Its figures are in the README.
 
 Parasitics and margins
 ----------------------
