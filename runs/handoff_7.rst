@@ -1,5 +1,5 @@
-Run 67: macro abstracts with their own wire in the antenna gate area
-===================================================================
+Runs 67 and 68: macro abstracts with their own wire in the antenna gate area
+============================================================================
 
 Run 66 (handoff_6.rst) left one gate over the antenna limit on the base's
 GDS, 226.3 from Metal3 inside tone bank 0 (odd). This record covers the
@@ -74,3 +74,27 @@ view passed before pass 2, which then ran its power recovery (1,842 of
 5,826 combinational cells one size down) and routed again. The run was
 stopped in that pass, so the ECO's GDS, its antenna check and its sign-off,
 and the own checks of both databases, did not run.
+
+Run 68
+------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 0a03acd (whose
+flow is 543b9c6's; later commits change only documents and run records)
+with an empty build folder, from 02:01, alone on the machine. Its base
+repeated run 67's figures where they were read: the global route's repair
+(149 violations, 87 and 1 jumpers, 88, 6 and 1 diodes, then 0), the
+detailed route's (11 violations, then 0), 25 macro pin diodes back on
+their pins' nets and 7, 1, 0 violations after the route repair, and the
+ECO's power recovery (1,842 of 5,826 cells one size down, 136 back, 1,706
+left down).
+
+- The base's GDS was written at 05:01, three hours after the start.
+- check_antenna_gds.py on it (four threads, 05:01 to 05:31): PASS, no
+  marker on any rule (``31 rules of the deck, 0 markers``).
+- The base's sign-off passed 28 checks by 06:16 (4,526 s), none failed:
+  run 67's 27 and ``rtl``. Its DRC then ran on: two of the extra decks run
+  flat on one thread each, and were still running at 07:35, 2 h 13 min
+  after they began.
+- The ECO's pass 1 ended at 05:51 and pass 2 (power recovery, 3,609 nets
+  routed again) at 06:58; pass 3 (2 buffers, 57 nets routed again) was
+  still in its detailed routing at 07:35.
