@@ -91,10 +91,41 @@ left down).
 - The base's GDS was written at 05:01, three hours after the start.
 - check_antenna_gds.py on it (four threads, 05:01 to 05:31): PASS, no
   marker on any rule (``31 rules of the deck, 0 markers``).
-- The base's sign-off passed 28 checks by 06:16 (4,526 s), none failed:
-  run 67's 27 and ``rtl``. Its DRC then ran on: two of the extra decks run
-  flat on one thread each, and were still running at 07:35, 2 h 13 min
-  after they began.
-- The ECO's pass 1 ended at 05:51 and pass 2 (power recovery, 3,609 nets
-  routed again) at 06:58; pass 3 (2 buffers, 57 nets routed again) was
-  still in its detailed routing at 07:35.
+- The base's sign-off (05:01 to 08:16) gave SIGNOFF PASS: 29 checks
+  passed, none failed; N/A frozen, rebuilt, levels, faults and record. Its
+  DRC took 11,616 s; two of its extra decks run flat on one thread, one of
+  them from 05:20 to about 08:15. Figures::
+
+      setup +0.062 ns (slow, func); hold at fast +0.039 ns func, +0.014 ns shift
+      power 95.888 mW (typical, workload); static IR 0.054%; clock-pin slew 129.7 ps (typical)
+      DRC 0, router 0; 917,858 um2 of cells
+
+- The ECO's passes ended at 05:51 (pass 1, 1,512 nets routed again, 2
+  diodes), 06:58 (pass 2, power recovery, 3,609 nets, 16 diodes), 07:39
+  (pass 3, 2 buffers, 57 nets, 2 diodes), 07:54 and 07:57; its flow read
+  setup +0.046 and hold +0.056 ns in func and hold +0.009 ns in shift, with
+  2,493 of 55,266 base instances changed (4.51%). Its GDS was written at
+  08:01.
+- check_antenna_gds.py on the ECO's GDS (08:01 to 08:28): PASS, no marker
+  on any rule (``31 rules of the deck, 0 markers``).
+- The ECO's sign-off started at 08:01 and was still in its DRC when the
+  run was stopped, so it gave no verdict.
+- The base's own checks ran from 08:29, beside the ECO's sign-off, as the
+  make targets that ``make signoff`` runs after it (``check-floorplan``,
+  the seven of ``CHECKS``, ``checks-selftest``, ``fourstate``,
+  ``ingress-reset``, ``shift-mode``): every check passed and every
+  self-test failed its bad cases::
+
+      PASS core_clk_slow: insertion 2.104 ns (limit 2.7), skew 0.434 ns (limit 0.6), registers and macro pins
+      PASS core_clk_slow_useful: latest useful-skew register 2.043 ns, latest plain-tree register 2.104 ns
+      PASS port_cells: every port cell of 3_place holds its spot in 4_1_cts, 5_1_grt, 5_2_route, 5_route, 6_final
+      PASS hold_area: 367 hold buffers, 5993 um2 of 917858 um2 of cells (0.65%, limit 8%)
+      SCAN SHIFT PASS: 8 chains, 6835 flops
+      FOURSTATE PASS, INGRESS RESET PASS, SHIFT MODE PASS
+
+- runs/signoff.csv holds the base's figures as run 68's sign-off wrote
+  them (rows ``prd``); its ``prd_eco`` rows are still run 63's, since the
+  ECO's sign-off did not end.
+- Against run 63 the base lost 0.043 ns of setup and 0.054 ns of hold in
+  shift, and its clock-pin slew at typical rose from 111.0 to 129.7 ps;
+  these were not traced.

@@ -1,18 +1,18 @@
 name,figure,value
 prd,bench_sweep_cycles,2.36686e+06
-prd,cell_area_um2,911598
+prd,cell_area_um2,917858
 prd,core_area_um2,3.16655e+06
 prd,die_area_um2,3.38849e+06
-prd,excepted_endpoints,13740
+prd,excepted_endpoints,13743
 prd,exceptions,15
-prd,hold_slack_ns,0.067652
+prd,hold_slack_ns,0.01427
 prd,max_delays_ns,8
 prd,period_ns,8.333
-prd,power_mw,95.8347
-prd,setup_slack_ns,0.105429
+prd,power_mw,95.888
+prd,setup_slack_ns,0.062404
 prd,synth_cells,84395
 prd,timed_endpoints,50872
-prd,wire_length_um,3.38591e+06
+prd,wire_length_um,3.38883e+06
 prd_eco,bench_sweep_cycles,2.36686e+06
 prd_eco,cell_area_um2,901677
 prd_eco,core_area_um2,3.16655e+06
