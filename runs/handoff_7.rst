@@ -123,6 +123,19 @@ left down).
       SCAN SHIFT PASS: 8 chains, 6835 flops
       FOURSTATE PASS, INGRESS RESET PASS, SHIFT MODE PASS
 
+- The ECO's own checks ran next, from 08:56 to 09:14, as ``make -k
+  eco-checks eco-checks-selftest`` with the seven of ``CHECKS`` and
+  ``CHECK_VARIANT=eco`` (rc 0): every check passed and every self-test
+  failed its bad cases::
+
+      PASS changed: 2493 of 55266 base instances (4.51%, limit 10%); no withdrawn cell; 0 of 7 macros moved
+      PASS core_clk_slow: insertion 2.181 ns (limit 2.7), skew 0.470 ns (limit 0.6), registers and macro pins
+      PASS core_clk_slow_useful: latest useful-skew register 2.074 ns, latest plain-tree register 2.181 ns
+      PASS port_cells: every port cell of 3_place holds its spot in 5_eco_1, 5_eco_2, 5_eco_3, 5_eco_4, 5_eco_swap, 6_final
+      PASS hold_area: 672 hold buffers, 6096 um2 of 907815 um2 of cells (0.67%, limit 8%)
+      SCAN SHIFT PASS: 8 chains, 6835 flops
+
+- The hand-off views (``make views``) were not built.
 - runs/signoff.csv holds the base's figures as run 68's sign-off wrote
   them (rows ``prd``); its ``prd_eco`` rows are still run 63's, since the
   ECO's sign-off did not end.

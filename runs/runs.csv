@@ -77,4 +77,4 @@ run,record,stage,core_clk_wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,u
 65,handoff_6.rst,5_1_grt base (make signoff of 6828f1f; stopped in global routing: RSZ-3006 on a dont_touch macro pin diode),,,,,,,,,,,,,,,,,
 66,handoff_6.rst,6_final base (make signoff of 9c64729 stopped after the base GDS; 694 macro pin diodes and 336 load diodes; check_antenna_gds fails: 1 gate at 226.3),,,,,,,,,,,,,,,,,
 67,handoff_7.rst,6_final base (make signoff of 543b9c6 stopped in the ECO and in the base sign-off's DRC; macro abstracts with their own wire; check_antenna_gds passes: no marker),,,,,,,,,,,,,,,,,
-68,handoff_7.rst,6_final base and ECO (make signoff of 0a03acd stopped in the ECO sign-off; check_antenna_gds passes both GDS: no marker; base SIGNOFF PASS and every own check passes; figures of the base),0.062,0.00,0.197,0.014,,0,,,917858,,,,2.104,0.434,367,0.65,
+68,handoff_7.rst,6_final base and ECO (make signoff of 0a03acd stopped in the ECO sign-off; check_antenna_gds passes both GDS: no marker; base SIGNOFF PASS; every own check passes on both; figures of the base),0.062,0.00,0.197,0.014,,0,,,917858,,,,2.104,0.434,367,0.65,
