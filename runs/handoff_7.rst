@@ -108,8 +108,13 @@ left down).
   08:01.
 - check_antenna_gds.py on the ECO's GDS (08:01 to 08:28): PASS, no marker
   on any rule (``31 rules of the deck, 0 markers``).
-- The ECO's sign-off started at 08:01 and was still in its DRC when the
-  run was stopped, so it gave no verdict.
+- The ECO's sign-off started at 08:01. By 09:18 it had passed 28 checks
+  with none failed (lock, design, size, structure, crossings, antenna,
+  frozen, bench, parasitics, electrical, slack, corners, grid, placement,
+  coverage, clocks, exceptions, sdc, constrained, macros, lvs, routing,
+  equiv, power, ir, gatesim, mutants, rtl); its DRC, whose two one-thread
+  decks began at 08:16 and 08:20, was still running when the run was
+  stopped, so it gave no verdict and its figures were not read.
 - The base's own checks ran from 08:29, beside the ECO's sign-off, as the
   make targets that ``make signoff`` runs after it (``check-floorplan``,
   the seven of ``CHECKS``, ``checks-selftest``, ``fourstate``,
